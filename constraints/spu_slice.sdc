@@ -57,7 +57,11 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_check $macro_cells
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell $slice_port_driver [all_inputs]
+# The timing views for the top are written without a driving cell, because
+# write_timing_model would count the clock port's driver into every arc.
+if {![info exists ::env(SLICE_VIEWS)] || $::env(SLICE_VIEWS) ne "1"} {
+  set_driving_cell -lib_cell $slice_port_driver [all_inputs]
+}
 set_load $slice_port_load [all_outputs]
 
 # PORT BUDGETS
