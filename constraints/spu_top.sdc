@@ -105,6 +105,15 @@ foreach {patterns clock direction delay} $top_budget {
   }
 }
 
+# FLOW MODE
+# The layout flow leaves scan_en free, so that shift paths get hold repair. Setup
+# from scan_en and the scan ports is then timed at the shift period in shift mode
+# and has no path in func mode, so the flow does not size it for one functional cycle.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [matched_ports {scan_en scan_in[*]}]
+  set_false_path -setup -to [matched_ports {scan_out[*]}]
+}
+
 # RESETS
 set_input_delay 0 -clock clk [matched_ports rst_n]
 set_input_delay 0 -clock ring_clk [matched_ports ring_rst_n]

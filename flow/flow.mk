@@ -112,3 +112,81 @@ flow-top-budgets:
 flow-top-check:
 	CHECK_DB=$(lastword $(wildcard $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_3_place_gp.odb)) \
 	  CHECK_CONFIG="flow/spu_top/config.mk $(TOP_WORK)/floorplan.mk" $(FLOW_OPENROAD) flow/scripts/check_floorplan.tcl
+
+# SIGN-OFF BUILD
+# Every stage from RTL to the GDS of both levels, each redone only when the
+# content of its inputs has changed. A stage's stamp holds the digest of its inputs.
+STAGE = $(PYTHON_EXE) flow/scripts/stage.py
+STAMPS = $(FLOW_BUILD)/stamps
+SLICE_VIEWS = $(FLOW_BUILD)/spu_slice_views
+SLICE_DO = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
+TOP_DO = $(TOP_FLOW) SKIP_REPORT_METRICS=1
+RTL_FILES = rtl/*.sv
+VIEW_CORNERS = WC TC BC
+
+.PHONY: build-slice build-slice-views build-top build-all
+
+build-slice:
+	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) flow/spu_slice/config.mk constraints/spu_slice.sdc \
+	  constraints/slice_budget.tcl --outputs $(SLICE_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-synth-fresh
+	$(STAGE) --stamp $(STAMPS)/slice_place --inputs $(SLICE_RESULTS)/1_2_yosys.v flow/scripts/slice_*.py flow/scripts/slice_*.tcl \
+	  flow/scripts/scan_*.tcl flow/scripts/pdn_slice.tcl flow/scripts/check_supply.tcl flow/scripts/global_place_checks.tcl \
+	  --outputs $(SLICE_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-place-fresh
+	$(STAGE) --stamp $(STAMPS)/slice_cts --inputs $(SLICE_RESULTS)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+	  --outputs $(SLICE_RESULTS)/4_cts.odb -- $(SLICE_DO) do-cts
+	$(STAGE) --stamp $(STAMPS)/slice_route --inputs $(SLICE_RESULTS)/4_cts.odb \
+	  --outputs $(SLICE_RESULTS)/5_route.odb -- $(SLICE_DO) do-route
+	$(STAGE) --stamp $(STAMPS)/slice_finish --inputs $(SLICE_RESULTS)/5_route.odb \
+	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- $(SLICE_DO) do-finish do-gds
+
+flow-slice-synth-fresh:
+	$(SLICE_DO) clean_synth
+	$(SLICE_DO) synth
+
+flow-slice-place-fresh:
+	$(MAKE) --no-print-directory -f flow/flow.mk $(SLICE_WORK)/floorplan.mk
+	$(SLICE_DO) do-floorplan do-place
+
+# One corner a session, read with the routed slice's own parasitics.
+build-slice-views: build-slice
+	$(STAGE) --stamp $(STAMPS)/slice_views --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+	  flow/scripts/write_views.tcl constraints/spu_slice.sdc constraints/slice_budget.tcl \
+	  --outputs $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/spu_slice_$(corner).lib) -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-views
+
+flow-slice-views:
+	for corner in $(VIEW_CORNERS); do \
+	  $(SLICE_FLOW) CORNERS=$$corner VIEW_DB=6_final.odb VIEW_DIR=$(CURDIR)/$(SLICE_VIEWS) \
+	    VIEW_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=write_views_$$corner || exit 1; \
+	done
+
+# The top is laid out against the slice's abstract. It is rewritten only when the
+# views' LEF changes, so that the top is not laid out again for a new Liberty alone.
+build-top: build-slice-views
+	mkdir -p $(SLICE_ABSTRACT)
+	cmp -s $(SLICE_VIEWS)/spu_slice.lef $(SLICE_ABSTRACT)/spu_slice.lef || cp $(SLICE_VIEWS)/spu_slice.lef $(SLICE_ABSTRACT)/
+	for corner in $(VIEW_CORNERS); do \
+	  cmp -s $(SLICE_VIEWS)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/spu_slice_$$corner.lib || cp $(SLICE_VIEWS)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/; \
+	done
+	$(STAGE) --stamp $(STAMPS)/top_synth --inputs $(RTL_FILES) flow/spu_top/config.mk constraints/spu_top.sdc \
+	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-fresh
+	$(STAGE) --stamp $(STAMPS)/top_place --inputs $(TOP_RESULTS)/1_2_yosys.v $(SLICE_ABSTRACT)/spu_slice.lef \
+	  flow/scripts/top_*.py flow/scripts/top_*.tcl flow/scripts/scan_*.tcl flow/scripts/pdn_top.tcl \
+	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-place-fresh
+	$(STAGE) --stamp $(STAMPS)/top_cts --inputs $(TOP_RESULTS)/3_place.odb flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl \
+	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(TOP_DO) do-cts
+	$(STAGE) --stamp $(STAMPS)/top_route --inputs $(TOP_RESULTS)/4_cts.odb \
+	  --outputs $(TOP_RESULTS)/5_route.odb -- $(TOP_DO) do-route
+	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_DO) do-finish do-gds
+
+flow-top-synth-fresh:
+	$(TOP_DO) clean_synth
+	$(TOP_DO) synth
+
+flow-top-place-fresh:
+	$(MAKE) --no-print-directory -f flow/flow.mk $(TOP_WORK)/floorplan.mk
+	$(TOP_DO) do-floorplan do-place
+
+build-all: build-top

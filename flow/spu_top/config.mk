@@ -9,11 +9,14 @@ export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 # SLICE VIEWS
 # The slice is a hardened block, read from its abstract once the slice flow has
 # written one, and otherwise kept as a black box of its RTL ports.
-SLICE_ABSTRACT = $(PROJECT_DIR)/build/flow/spu_slice_abstract
+SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/flow/spu_slice_abstract
 export SYNTH_BLACKBOXES = spu_slice
 export ADDITIONAL_LEFS = $(wildcard $(SLICE_ABSTRACT)/spu_slice.lef)
 SLICE_WC_LIB = $(wildcard $(SLICE_ABSTRACT)/spu_slice_WC.lib)
 SLICE_BC_LIB = $(wildcard $(SLICE_ABSTRACT)/spu_slice_BC.lib)
+SLICE_TC_LIB = $(wildcard $(SLICE_ABSTRACT)/spu_slice_TC.lib)
+SLICE_GDS ?= $(PROJECT_DIR)/build/flow/spu_slice/results/asap7/spu_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
 # The slice's SRAM wrappers are among the RTL files, so the macros must be known
 # to the front end even though every instance of them lies inside a black box.
 SLICE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
@@ -26,6 +29,7 @@ export CORNER = WC
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_WC_LIB) $(MACRO_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_BC_LIB) $(MACRO_LIBS)
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_TC_LIB) $(MACRO_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
@@ -53,7 +57,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 
 # PLACEMENT
-# Chain 0 and chains 10 to 73 run through the slices, so the top stitches only its own.
+# Chain 0 and chains 10 to 105 run through the slices, so the top stitches only its own.
 export SCAN_PLAN = ring_clk 1 1 clk 8 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_checks.tcl
@@ -63,8 +67,14 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
+# The trunk balances the top's registers against the slices' own insertion,
+# which their timing views give as the clock tree path of the clk pin.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts_top.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_top.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
