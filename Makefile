@@ -28,10 +28,10 @@ cases-check:
 
 # FUNCTION
 function-slice:
-	signoff run signoff/spu_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_slice
+	signoff run signoff/spu_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_slice
 
 function-top:
-	signoff run signoff/spu_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+	signoff run signoff/spu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 
 # EARLY CHECKS
 early-slice: flow-ci

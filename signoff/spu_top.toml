@@ -1,6 +1,19 @@
 include = "signoff/spu_top.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v"
+odb = "build/flow/spu_top/results/asap7/spu_top/base/6_final.odb"
+gds = "build/flow/spu_top/results/asap7/spu_top/base/6_final.gds"
+
+# SCAN
+# The top's own scan flops are swapped in and stitched by location after the floorplan.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spu_top.sdc"]
@@ -29,9 +42,13 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
-# The slice is a hardened block. Its views come from the slice's own flow.
+# The slice is a hardened block. Its views come from the slice's own flow,
+# each Liberty file written in a session with one corner.
 [[macro]]
 name = "spu_slice"
+lef = "build/flow/spu_slice_abstract/spu_slice.lef"
+gds = "build/flow/spu_slice/results/asap7/spu_slice/base/6_final.gds"
+lib = { slow = "build/flow/spu_slice_views/spu_slice_WC.lib", typical = "build/flow/spu_slice_views/spu_slice_TC.lib", fast = "build/flow/spu_slice_views/spu_slice_BC.lib" }
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # Shift mode keeps each functional budget's share of its clock's period.
