@@ -212,6 +212,7 @@ module spu_sp_egress
   logic       armed;
   logic       measuring;
   logic [5:0] latency;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -231,8 +232,17 @@ module spu_sp_egress
     end
   end
 
+  // Check only after the first reset, because measuring and latency power up at random and rst
+  // comes late through its synchronizer. Synthesis drops reset_seen, power-up value included,
+  // with the rest of the check.
   always_ff @(posedge clk) begin
-    if (!rst && measuring) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && measuring) begin
       read_latency_bound: assert (latency <= 6'(LATENCY_LIMIT + FILL_STATIONS));
     end
   end
