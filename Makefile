@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SLICE_PLACED = build/flow/spu_slice/results/asap7/spu_slice/base/3_3_place_gp.odb
 TOP_NETLIST = build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v
 
-.PHONY: all ci model cases cases-check function-slice function-top early-slice early-top
+.PHONY: all ci model cases cases-check function-slice function-top early-slice early-top signoff
 
 all: ci
 
@@ -43,3 +43,15 @@ early-top: flow-top-synth
 # CI
 ci: model cases-check function-top function-slice early-slice early-top
 	@echo "ci: 6 passed, 0 failed"
+
+# SIGN-OFF
+# Rebuilds both levels to GDS where their inputs changed, then runs the sign-off
+# command on each level and the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+signoff: build-all
+	@failed=""; \
+	signoff run signoff/spu_slice.toml --out $(SIGNOFF_OUT)/spu_slice || failed="$$failed spu_slice"; \
+	signoff run signoff/spu_top.toml --out $(SIGNOFF_OUT)/spu_top || failed="$$failed spu_top"; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"

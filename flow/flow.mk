@@ -3,6 +3,7 @@ FLOW_BUILD = build/flow
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_OPENROAD = openroad -exit -no_init -threads 8
+VIEW_CORNERS = WC TC BC
 
 SLICE_WORK = $(FLOW_BUILD)/spu_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/base
@@ -71,10 +72,12 @@ flow-check-bad:
 	  RUN_LOG_NAME_STEM=plant_flow_faults
 
 # An early abstract of the placed slice, so that the top can be floorplanned
-# before the slice is routed. Its timing is an estimate.
+# before the slice is routed. Its timing is an estimate. One corner a session.
 flow-slice-abstract:
-	ABSTRACT_DB=$(notdir $(SLICE_CHECK_DB)) ABSTRACT_DIR=$(CURDIR)/$(SLICE_ABSTRACT) \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=write_abstract
+	for corner in $(VIEW_CORNERS); do \
+	  $(SLICE_FLOW) CORNERS=$$corner VIEW_DB=$(notdir $(SLICE_CHECK_DB)) VIEW_DIR=$(CURDIR)/$(SLICE_ABSTRACT) \
+	    VIEW_SPEF= run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_abstract_$$corner || exit 1; \
+	done
 
 # CI
 # Synthesis to global placement. The hooks stop the flow on an unclean
@@ -122,7 +125,6 @@ SLICE_VIEWS = $(FLOW_BUILD)/spu_slice_views
 SLICE_DO = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
 TOP_DO = $(TOP_FLOW) SKIP_REPORT_METRICS=1
 RTL_FILES = rtl/*.sv
-VIEW_CORNERS = WC TC BC
 
 .PHONY: build-slice build-slice-views build-top build-all
 

@@ -19,7 +19,13 @@ slice tree a4       6f10750   clock tree     +19.8         0         +4.8 FF   n
                               (repaired)                                                       6.15% of cells
 top global place    48272cb   global place   -2,726        -2.35e6   -1,723    n/a    n/a      297,444 design   ``top_first_placement.rst``
                                              (into slices)                                     with slices
+slice route         6f10750   routed, GDS,   +34.3         0         -2.4 FF   0      0        8,519 cells,     ``slice_first_route.rst``
+                    (RTL)     sign-off                                                         57.1% util.
+top tree and        f4c4d33   global route   -275          -9.9e4    -455      11,342 n/a      297,707 design   ``top_first_route.rst``
+global route                  (failed)       (estimated)             (no                       with slices
+                                                                     repair)
 ==================  ========  =============  ============  ========  ========  =====  =======  ===============  ==========================
 
-Hold at placement is before the clock tree and is not judged there. Overflow and DRC come
-from routing, which no run has reached yet.
+Hold at placement is before the clock tree and is not judged there. The slice route's figures
+are sign-off's on the routed slice at SS (hold at FF). The top's are the flow's own after the
+tree, with placement parasitics.

@@ -42,13 +42,14 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
-# The slice is a hardened block. Its views come from the slice's own flow,
-# each Liberty file written in a session with one corner.
+# The slice is a hardened block. Its views come from the slice's own flow, each
+# Liberty file written in a session with one corner. The flow copies the routed
+# slice's views over the early abstract before the top is laid out.
 [[macro]]
 name = "spu_slice"
 lef = "build/flow/spu_slice_abstract/spu_slice.lef"
 gds = "build/flow/spu_slice/results/asap7/spu_slice/base/6_final.gds"
-lib = { slow = "build/flow/spu_slice_views/spu_slice_WC.lib", typical = "build/flow/spu_slice_views/spu_slice_TC.lib", fast = "build/flow/spu_slice_views/spu_slice_BC.lib" }
+lib = { slow = "build/flow/spu_slice_abstract/spu_slice_WC.lib", typical = "build/flow/spu_slice_abstract/spu_slice_TC.lib", fast = "build/flow/spu_slice_abstract/spu_slice_BC.lib" }
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # Shift mode keeps each functional budget's share of its clock's period.

@@ -8,7 +8,7 @@ their points' Jacobians in twelve SRAM macros and run both passes of the product
 (`spu_top`) deals points to the slices, broadcasts p and sums the partial results in an FP32 adder
 tree. The target is ASAP7 at 937.5 MHz.
 
-![placed slice](runs/spu_slice_placed.png)
+![routed slice](runs/spu_slice_routed.png)
 
 The specification is in `doc/plan.rst` (algorithm, micro-architecture, floorplan, clocking, sizes)
 and `doc/interface.rst` (ports, records, registers, resets). `doc/design_review.rst` keeps the
@@ -20,16 +20,20 @@ Figures name the run or commit that produced them. Nothing here is signed off ye
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, commit fbc523a |
-| cycles per observation x multipliers | at most 40.5 | 19.78 x 2 = 39.56 | bench `workload`, commit fbc523a |
-| slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,250 at 2, 53,254 at 3 | ORFS synthesis, `runs/slice_sizing.rst` |
-| slice setup at SS after placement | within about 5% of the period (-53 ps) | +105 ps, 54% utilization | `runs/slice_first_tree.rst`, commit f134a2e |
-| mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants, commit 2f92a04 |
-| line and branch coverage | 90% | top 99.7% / 99.6%, slice 99.5% / 99.4% | sign-off coverage, commit fbc523a bench |
-| scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core | floorplan check at global placement, commit 6f10750 |
-| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | 367 ps flops, 408 ps SRAM pins, 91 ps, estimated | `runs/slice_tree_attempts.rst`, attempt a4 |
-| hold buffers | under 10% of cell area | 6.15% at the slice tree, estimated | `runs/slice_tree_attempts.rst` |
-| hold, routing, IR, DRC, LVS, flat timing | specification | not yet run | |
+| bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
+| cycles per observation x multipliers | at most 40.5 | 19.78 x 2 = 39.56 | bench `workload`, same run |
+| slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,258 at 2 (53,254 at 3) | sign-off size, `runs/slice_sizing.rst` |
+| slice setup, SS / TT / FF | 0 | +34.3 / +131.5 / +183.6 ps | sign-off slack, routed slice |
+| slice hold, SS / TT / FF | 0 | +18.3 / +5.3 / -2.4 ps (open) | sign-off slack, routed slice |
+| slice routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, routed slice |
+| slice IR drop | 1% (slice share) | 1.35% (open) | sign-off ir, routed slice |
+| slice clock-pin slew at TT | 60 ps | 101 ps on 41 pins (open) | sign-off clocks, routed slice |
+| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 295 to 378 ps, SRAM pins 314 to 371 ps, skew 82 ps | `checks/clock_report.tcl` on the routed slice |
+| hold buffers, SLVT, utilization | under 10%, at most 28% | 7.25%, 14.0%, 57.1% | `checks/cell_shares.tcl`, routed slice |
+| mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants |
+| line and branch coverage | 90% | slice 100% / 100%, top 100% / 100% | sign-off coverage, in CI |
+| scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift | `checks/scan_shift.py`, routed slice |
+| top routing, flat timing, top clock report | specification | not reached (top stopped at global route) | `runs/top_first_route.rst` |
 
 ## Running
 
@@ -41,10 +45,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test, checks that the committed cases are what the generator writes, runs
-`signoff run --only lock,design,bench,mutants` at both levels, takes the slice through global
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through global
 placement with the floorplan and scan check, and runs `signoff run --early` on the placed slice and
 on the top's netlist. Other targets: `make cases` regenerates `tests/cases/`, and
-`make -f flow/flow.mk` holds the flow steps of both levels.
+`make -f flow/flow.mk` holds the flow steps of both levels. `make signoff` rebuilds both levels
+to GDS, redoing a stage only when the content of its inputs has changed (`flow/scripts/stage.py`
+keeps a digest a stage), then runs `signoff run` whole on each level and the own checks in
+`checks/`, and fails if any of them fails. Only SIGNOFF PASS is signed off.
 
 ## Limits of the design
 
@@ -56,13 +63,20 @@ on the top's netlist. Other targets: `make cases` regenerates `tests/cases/`, an
 
 ## Open
 
-- The design is not signed off. No level has a routed database yet: the first slice clock tree
-  failed, and the repaired tree (`runs/slice_tree_attempts.rst`) still misses the slice budgets, so routing, IR, DRC, LVS, flat timing and the clock
-  reports per slice instance have not run.
+- The design is not signed off. The slice is routed and has had a whole `signoff run`, which
+  fails on six items, each listed with its figure in `signoff/pending`: fast-corner hold on four
+  fill inputs (-2.4 ps), clock-pin slew at TT, data slew at SS, IR drop (1.35% against 1%), the
+  rtl comparison (registers that synthesis rebuilt without names) and the run record
+  (`runs/slice_first_route.rst`).
+- The top has not been routed. Its register tree arrives 840 to 1,240 ps after the `clk` pin at
+  placement, balanced against the slices' own insertion, and its global route did not converge
+  (`runs/top_first_route.rst`). Top GDS, the top's `signoff run`, flat timing across both levels,
+  the clock report per slice instance and the top's own checks have therefore not run.
 - The top's mutant score is 24 of 30 against 26 (`signoff/pending`); the survivors change nothing
   that a port can show.
 - SLVT is 31.4% of the top's cells at synthesis, over the 28% limit (`runs/top_first_placement.rst`).
-- The own checks in `checks/` (clock report, flat timing, cell shares, scan shift, reset X-check,
-  clock slew) are written and were each seen to fail on a bad input. Scan shift passes on all 13
-  chains of the placed slice (commit 6f10750) and the reset X-check on both synthesized levels; the rest wait for a
-  routed database.
+- RTL freeze is not declared: the top has not yet been laid out through routing, and its runs
+  may still call for RTL changes.
+- The own checks in `checks/` were each seen to fail on a bad input (`make checks-bad`). On the
+  routed slice, the clock report, cell shares, scan shift, reset X-check and clock slew ran and
+  pass. Flat timing and the top's parts wait for a routed top.
