@@ -282,18 +282,38 @@ central channel of the array. Every other pin is on the outer edge, which faces 
 Top
 ~~~
 
-The die is a 2:1 rectangle, 842.4 x 421.2 um with the slice above: a strip of 20.74 um, four
-slices and three channels of 11.66 um across, and two margins of 19.44 um, two slices and a
-central channel of 10.8 um up. The first estimate of 740 x 370 um grew with the slice. The slices form a 2 x 4 array with 12 um
-channels: the south row holds slices 0 to 3 (R0) from west to east, and the north row slices 4 to
-7 (MX). A strip about 20 um wide on the west edge holds the ingress, egress, tree, control and the
-top ring node. Margins of about 18 um between the array and the north and south edges carry the
-fill-bus branches and the reduction lanes of the row beside them, with their stations. Slices block
-M1 to M6 and M7 runs north-south over them, so all east-west top wiring runs in the margins.
+The die is a 2:1 rectangle, 859.68 x 429.84 um with the slice above: a strip of 38.02 um, four
+slices and three channels of 11.66 um across, and two margins of 23.76 um, two slices and a
+central channel of 10.8 um up. The first estimate of 740 x 370 um grew with the slice and with the
+top's logic. The slices form a 2 x 4 array with 12 um channels: the south row holds slices 0 to 3
+(R0) from west to east, and the north row slices 4 to 7 (MX). The strip on the west edge holds the
+ingress, egress, adder tree, control and the top ring node. Margins between the array and the north
+and south edges carry the fill-bus branches and the reduction lanes of the row beside them, with
+their stations. Slices block M1 to M6 and M7 runs north-south over them, so all east-west top
+wiring runs in the margins.
+
+The strip was first planned at about 20 um for a top of about 19,000 cells. The synthesized top has
+35,845 cells and 4,589 um2, of which the adder tree alone is 2,330 um2, so a 20 um strip would have
+been over 60% full before scan and repair. Placed freely, the tree spread into the margins and
+channels, and the first global route overflowed on 11,342 edges (``runs/top_first_route.rst``). At
+38 um the strip holds the whole tree at about a third of its area, and the margins grow to 23.76 um
+to keep the die at 2:1.
+
+Placement of the top follows the floorplan by three rules, each enforced by the flow:
+
+- Global placement may use only the strip. The channels and margins carry placement blockages, and
+  the stations are placed by hand in windows of 48 um along their margin and fixed.
+- Fill station 0 of each branch sits one hop from the strip, centred 112 um from the west edge, and
+  fill station 1 halfway between the nearest and farthest fill pins (449 um), so that no hop is
+  longer than about 340 um. Each reduction station sits halfway between its slice's pins and the
+  strip, or beside the strip for slices 0 and 4.
+- After global placement the margins are opened for repair buffers, while the channels stay closed
+  to every legalization. A buffer that lands in a column channel would join wires across the slices,
+  where no horizontal layer is free.
 
 - ``p_`` and ``sp_`` pins are on the west edge.
 - ``jac_`` pins are on the north edge over its first 60 um or so, on M5 and M7, because 259 pins do
-  not fit on the 20 um above the strip.
+  not fit on the 38 um above the strip.
 - ``clk`` and ``ring_clk`` sit side by side on the south edge under the array's centre.
 - ``ring_in_``, ``ring_out_``, the resets and ``scan_`` are on the south edge near the strip.
 

@@ -174,11 +174,12 @@ build-top: build-slice-views
 	$(STAGE) --stamp $(STAMPS)/top_synth --inputs $(RTL_FILES) flow/spu_top/config.mk constraints/spu_top.sdc \
 	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-fresh
 	$(STAGE) --stamp $(STAMPS)/top_place --inputs $(TOP_RESULTS)/1_2_yosys.v $(SLICE_ABSTRACT)/spu_slice.lef \
-	  flow/scripts/top_*.py flow/scripts/top_*.tcl flow/scripts/scan_*.tcl flow/scripts/pdn_top.tcl \
+	  flow/spu_top/config.mk flow/scripts/top_*.py flow/scripts/top_*.tcl flow/scripts/scan_*.tcl flow/scripts/pdn_top.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-place-fresh
-	$(STAGE) --stamp $(STAMPS)/top_cts --inputs $(TOP_RESULTS)/3_place.odb flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl \
+	$(STAGE) --stamp $(STAMPS)/top_cts --inputs $(TOP_RESULTS)/3_place.odb flow/spu_top/config.mk \
+	  $(SLICE_ABSTRACT)/spu_slice_WC.lib flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/top_legalize.tcl \
 	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(TOP_DO) do-cts
-	$(STAGE) --stamp $(STAMPS)/top_route --inputs $(TOP_RESULTS)/4_cts.odb \
+	$(STAGE) --stamp $(STAMPS)/top_route --inputs $(TOP_RESULTS)/4_cts.odb flow/spu_top/config.mk flow/scripts/top_legalize.tcl flow/scripts/pre_grt_top.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb -- $(TOP_DO) do-route
 	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_DO) do-finish do-gds

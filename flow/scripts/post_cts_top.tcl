@@ -1,13 +1,172 @@
+# CLOCK WIRE
+# As for the tree, clock wires are estimated on M5.
+set_wire_rc -clock -layer M5
+
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 source $::env(SPU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SLICE REGISTER TIME
+# A slice clocks its registers one internal tree after its pin. The midpoint of
+# that tree's rising path in the slow view is the time at which the top's own
+# registers should be clocked too, so that neither direction across the slice
+# edge carries the whole spread as hold or setup.
+set slice_lib ""
+foreach lib $::env(ADDITIONAL_LIBS) {
+  if {[string match *spu_slice_WC.lib $lib]} {
+    set slice_lib $lib
+  }
+}
+if {$slice_lib eq ""} {
+  error "post_cts_top: no slow slice view among ADDITIONAL_LIBS"
+}
+set handle [open $slice_lib]
+set text [read $handle]
+close $handle
+set clock_pin [string range $text [string first {pin("clk")} $text] end]
+set tree_path {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set arc [string range $clock_pin [string first $kind $clock_pin] end]
+  if {![regexp {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $arc -> value]} {
+    error "post_cts_top: no $kind in $slice_lib"
+  }
+  lappend tree_path [expr {$value * 1e-12}]
+}
+set slice_tree [expr {([lindex $tree_path 0] + [lindex $tree_path 1]) / 2}]
+puts [format "post_cts_top: slice tree %.1f to %.1f ps, midpoint %.1f ps" \
+  [expr {[lindex $tree_path 0] * 1e12}] [expr {[lindex $tree_path 1] * 1e12}] [expr {$slice_tree * 1e12}]]
+
+# ARRIVALS
+# Every register of clk is counted below its nearest clock gate, or below its
+# register tap. The flow sources this file inside a procedure, so the names that
+# the procedures below share are declared global.
+global block corner sources
+set block [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+set sources {}
+
+proc clock_source {net} {
+  global sources
+  set name [$net getName]
+  if {[dict exists $sources $name]} {
+    return [dict get $sources $name]
+  }
+  set driver [$net getFirstOutput]
+  set source none
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[$inst getName] in {clock_strip clock_south clock_north}} {
+      set source [$inst findITerm A]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set source [$inst findITerm CLK]
+    } elseif {[$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
+      set source [clock_source [[$inst findITerm A] getNet]]
+    }
+  }
+  dict set sources $name $source
+  return $source
+}
+
+proc group_arrivals {} {
+  global corner sources
+  set sources {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies clk]} {
+    error "post_cts_top: no register of clk is clocked"
+  }
+  set groups {}
+  dict for {pin corners} [dict get $latencies clk] {
+    set source [clock_source [[sta::sta_to_db_pin $pin] getNet]]
+    if {$source eq "none"} {
+      error "post_cts_top: [get_full_name $pin] is not below a register tap or a clock gate"
+    }
+    dict lappend groups $source [dict get $corners $corner]
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc picoseconds {value} {
+  return [format %.1f [expr {$value * 1e12}]]
+}
+
+set groups [group_arrivals]
+set pin_times {}
+foreach pin [get_pins u_slice*/clk] {
+  set vertex [lindex [$pin vertices] 0]
+  lappend pin_times [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
+}
+set target [expr {[mean $pin_times] + $slice_tree}]
+
+# The tree behind the adder tree's clock gate spans the whole strip and comes
+# out later than that, so the other branches are then delayed to its mean.
+dict for {input times} $groups {
+  set target [expr {max($target, [mean $times])}]
+}
+puts "post_cts_top: slice clock pins [picoseconds [tcl::mathfunc::min {*}$pin_times]] to\
+  [picoseconds [tcl::mathfunc::max {*}$pin_times]] ps, registers wanted at [picoseconds $target] ps"
+
+# BRANCH DELAYS
+# Each register tap and each clock gate gets a chain ahead of its clock input,
+# lengthened until the mean arrival of its registers is within 8 ps of the
+# slices' registers: delay cells of about 80 ps first, then buffers of about 22.
+set coarse_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set fine_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  dict for {input times} $groups {
+    set inst [$input getInst]
+    set late [expr {$target - [mean $times]}]
+    puts "post_cts_top: round $round, [$inst getName] [llength $times] registers at\
+      [picoseconds [tcl::mathfunc::min {*}$times]] to [picoseconds [tcl::mathfunc::max {*}$times]] ps,\
+      mean [picoseconds [mean $times]], [picoseconds $late] ps to go"
+    if {$late >= 80e-12} {
+      set delay_master $coarse_master
+      set count [expr {int($late / 80e-12)}]
+    } else {
+      set delay_master $fine_master
+      set count [expr {int(round($late / 22e-12))}]
+    }
+    if {$late < 8e-12 || $count < 1} continue
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    $input disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $delay_master clock_delay$added]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block clock_delay${added}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      incr added
+    }
+    $input connect $net
+    set changed 1
+  }
+  if {!$changed} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set groups [group_arrivals]
+}
+puts "post_cts_top: $added delay buffers in the register branches"
+
+# PORT BUDGETS AGAIN
+# The port delays count from the registers' mean arrival, which the chains moved.
+source $::env(SPU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # TIMING REPAIR
-# Setup only at this stage. The register tree still arrives 250 to 650 ps after the
-# slices' clock pins, so hold at the input ports cannot be met by buffering alone.
 repair_timing -setup -setup_margin 0 -repair_tns 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

@@ -7,9 +7,12 @@ from lef_sizes import read_sizes
 X_GRID = 0.432           # eight sites, and a multiple of the M5 pitch, so slice pins stay on track
 Y_GRID = 2.16
 CHANNEL = 12.0           # plain channel between slices, the specification's limit
-STRIP = 20.0             # west strip for the ingress, egress, tree, control and ring node
+STRIP = 38.0             # west strip for the ingress, egress, tree, control and ring node
 MARGIN = 18.0            # north and south margins for the fill-bus branches and reduction lanes
 CORE_MARGIN = 2.16
+STATION = 48.0           # width of the window that holds one station
+FILL_PINS = 99.3         # middle of a slice's fill pins, from its west edge
+RED_PINS = 49.1          # middle of a slice's reduction pins, from its west edge
 
 
 def snap_up(value, grid):
@@ -61,6 +64,25 @@ def main():
         y = margin + row * pitch_y
         slots.append((f"u_slice{index}", "MX" if row else "R0", x, y))
 
+    # STATION WINDOWS
+    # Fill station 0 of a branch sits one hop from the strip and station 1
+    # halfway between the nearest and farthest fill pins. Each reduction station
+    # sits halfway between its slice's pins and the strip, or beside the strip.
+    fill_first = strip + FILL_PINS
+    fill_last = strip + 3 * pitch_x + FILL_PINS
+    windows = []
+    for row, low, high in (("south", CORE_MARGIN, margin),
+                           ("north", margin + array_height, die_height - CORE_MARGIN)):
+        centres = [(f"u_fill_station_{row}0", strip + (fill_first - strip) / 2 + STATION / 2),
+                   (f"u_fill_station_{row}1", (fill_first + fill_last) / 2)]
+        for column in range(4):
+            pins = strip + column * pitch_x + RED_PINS
+            index = column + (4 if row == "north" else 0)
+            centres.append((f"u_red_station{index}", max(strip + STATION / 2, (strip + pins) / 2)))
+        for unit, centre in centres:
+            west = snap_up(centre - STATION / 2, X_GRID)
+            windows.append((unit, (west, low, west + STATION, high)))
+
     Path(args.make).write_text(
         f"export DIE_AREA = 0.000 0.000 {die_width:.3f} {die_height:.3f}\n"
         f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n")
@@ -69,6 +91,10 @@ def main():
         "set top_floorplan(slots) {",
     ]
     lines += [f"  {{{name} {orientation} {x:.3f} {y:.3f}}}" for name, orientation, x, y in slots]
+    lines.append("}")
+    lines.append("set top_floorplan(windows) {")
+    for unit, box in windows:
+        lines.append(f"  {{{unit} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}}}")
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 

@@ -60,22 +60,31 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 # Chain 0 and chains 10 to 105 run through the slices, so the top stitches only its own.
 export SCAN_PLAN = ring_clk 1 1 clk 8 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_checks.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_stations.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_legalize.tcl
 
 # CLOCK TREE
-# The trunk balances the top's registers against the slices' own insertion,
-# which their timing views give as the clock tree path of the clk pin.
+# The trunk to the slices is built by hand before the tree, and the top's
+# registers are delayed after it to meet the slices' own insertion, which their
+# timing views give as the clock tree path of the clk pin.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_top.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list BUFx12f_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 50
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_top.tcl
+# The global router takes M7 over the slices as blocked, like M1 to M6, so the
+# few nets that must cross a slice north to south overflow there. The detailed
+# router sees M7 free and routes them. The overflow is kept as a report.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,82 @@
+Top: strip, station windows, hand-built trunk
+=============================================
+
+The first top run (``top_first_route.rst``) overflowed global routing on 11,342 edges. Its
+congestion report put 9,300 of them over the slices with a capacity of zero, on nets whose
+cells had been placed in the channels and margins far from where their buses run. The adder tree
+alone (18,700 cells, 2,330 um2) had spread over both margins and the column channels, and the
+second fill station of each branch sat next to the first, so that its outputs ran 620 um to the
+far slice. We changed the floorplan and placement, built the trunk by hand and took the top to
+global routing again.
+
+Floorplan and placement
+-----------------------
+
+- The strip grew from 20.7 to 38.0 um, and the margins from 19.4 to 23.8 um to keep the die at
+  2:1 (859.68 x 429.84 um). At 20 um the strip logic (4,250 um2 at synthesis) would fill over 60%
+  of it before scan and repair.
+- Global placement may use only the strip. Hard blockages cover the channels and the margins,
+  and the stations are placed by hand in windows of 48 um and fixed (``top_stations.tcl``).
+  Region constraints were tried first: this OpenROAD's global placer diverged on them
+  (``GPL-0304``, a region utilization of -71%), so they were dropped.
+- After global placement the margin blockages are removed and the stations released
+  (``top_release.tcl``). A first try turned the channel blockages soft, and repair buffers over
+  the slices were then legalized into the column channels and joined across the slices: the next
+  global route overflowed on 13,400 edges, 13,192 of them on such buffer nets. Every
+  legalization now hardens the channel blockages for its own run, with a reach of 100 um rows
+  (``top_legalize.tcl``).
+
+Cells after placement, by area:
+
+=======================  ==========  =============  =============  ==========
+unit                     strip       south margin   north margin   channels
+=======================  ==========  =============  =============  ==========
+adder tree               18,810      2              9              0
+ingress, egress, control 10,660      16             5              39
+fill stations            1           1,095          1,095          2
+=======================  ==========  =============  =============  ==========
+
+Clock tree
+----------
+
+The trunk is built before the tree (``pre_cts_top.tcl``): a root buffer at the south pin, one
+repeater up the central column channel, the centre, one repeater and a quarter buffer on each
+side and four leaves, each driving the clock pins of the two slices beside it. All are BUFx24 in
+SLVT, fixed in the channels. The tree builder then works only below four taps: the strip's
+registers and its two clock gates from a feed off the west quarter, the south stations from the
+root and the north stations from a branch up the central channel. One tap for all registers had
+spread them over 314 ps (701 to 1,015 ps).
+
+After the tree, each register group is delayed by a chain of delay cells and buffers until its
+mean arrival meets that of the slices' registers, the slices' pin arrival plus the midpoint of
+their clock tree path (240 to 331 ps in the slow view), or the latest group if that is later
+(``post_cts_top.tcl``). The group behind the adder tree's clock gate, which spans the whole
+strip, is the latest. Placement parasitics, M5 clock wires, SS:
+
+::
+
+    post_cts_top: slice tree 240.0 to 331.3 ps, midpoint 285.6 ps
+    post_cts_top: round 4, clock_strip 1724 registers at 649.7 to 728.4 ps, mean 666.8
+    post_cts_top: round 4, clock_north 672 registers at 656.8 to 703.9 ps, mean 676.4
+    post_cts_top: round 4, clock_south 672 registers at 646.6 to 701.2 ps, mean 665.5
+    post_cts_top: round 4, u_reduce_tree/u_clock_gate/u_icg 1757 registers at 606.1 to 744.6 ps, mean 668.9
+    post_cts_top: round 4, u_sp_egress/u_clock_gate/u_icg 1124 registers at 656.9 to 663.0 ps, mean 660.0
+    post_cts_top: 22 delay buffers in the register branches
+
+The slice clock pins arrive at 303 to 328 ps. That trunk is slower than the plan's 250 ps, so
+a slice's registers reach up to about 650 ps from the ``clk`` pin, over the 600 ps limit. The top's
+registers spread over 139 ps (606 to 745 ps), over the 100 ps skew limit, and their mean (668 ps)
+is 118 ps later than the agreed port arrival of 550 ps. All three are misses of this run.
+
+=================================  ===================  ===================
+after the tree, SS, estimated      first run            this run
+=================================  ===================  ===================
+top registers                      838 to 1,238 ps      606 to 745 ps
+slice clock pins                   balanced by builder  303 to 328 ps
+setup WNS after repair             -275 ps              -533 ps (2 endpoints)
+hold WNS after repair              -455 ps (none)       -8.2 ps, 4,418 buffers
+=================================  ===================  ===================
+
+The two setup misses are the ``done`` outputs of slices 6 and 7 into the control block, whose
+repair buffers were legalized up to 100 um from where repair put them, so that two of them drive
+long wires (665 and 415 ps). Global routing repairs them again on routed parasitics.
