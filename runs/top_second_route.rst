@@ -22,8 +22,8 @@ Floorplan and placement
 - After global placement the margin blockages are removed and the stations released
   (``top_release.tcl``). A first try turned the channel blockages soft, and repair buffers over
   the slices were then legalized into the column channels and joined across the slices: the next
-  global route overflowed on 13,400 edges, 13,192 of them on such buffer nets. Every
-  legalization now hardens the channel blockages for its own run, with a reach of 100 um rows
+  global route's congestion report had 14,100 entries, 13,192 of them on such buffer nets. Every
+  legalization now hardens the channel blockages for its own run and may move a cell up to 100 um
   (``top_legalize.tcl``).
 
 Cells after placement, by area:
@@ -80,3 +80,35 @@ hold WNS after repair              -455 ps (none)       -8.2 ps, 4,418 buffers
 The two setup misses are the ``done`` outputs of slices 6 and 7 into the control block, whose
 repair buffers were legalized up to 100 um from where repair put them, so that two of them drive
 long wires (665 and 415 ps). Global routing repairs them again on routed parasitics.
+
+Global route
+------------
+
+The first global route of this placement spent its overflow iterations turning off the tree's
+double-spacing rules one net at a time, ten iterations for each net (``GRT-0273``), and was
+stopped after 40 minutes. Those rules are now taken off before global routing
+(``pre_grt_top.tcl``). With ``-allow_congestion`` and ten
+iterations it ended so:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2368558        653055           27.57%             7 /  1 / 1081
+    M3             2930557        464021           15.83%             0 /  6 / 36
+    M4             2235437        645209           28.86%             4 /  0 / 1574
+    M5             2155010        307988           14.29%             1 /  5 / 37
+    M6             1401614        375912           26.82%             4 /  0 / 2890
+    M7             1448837         38663            2.67%             0 /  2 /  3
+    Total         12540013       2484848           19.82%            16 / 14 / 5621
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Nine tenths of the remaining report is horizontal congestion in the margins, at the windows of
+fill station 0 (x 88 to 136 um, 494 entries in the south, 174 in the north) and of fill
+station 1 (x 425 to 473 um). There the 271 wires in and out of the station, the reduction lanes of
+three slices and the scan chains of four slices share 21.6 um of margin with the station's own
+pins. The south margin is the worse one because the 230 scan, ring and reset pins entered it
+beside those windows. Detailed routing was not started on this result.
+
+For the next run the strip grows to 63.9 um, so that the margins grow to 30.24 um (40% more
+horizontal tracks) at 2:1 (die 885.6 x 442.8 um), the south pins move under the strip, and the
+station windows widen to 64 um.

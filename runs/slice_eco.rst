@@ -1,0 +1,51 @@
+Slice: ECO for hold and slew (not finished)
+===========================================
+
+Sign-off on the routed slice left three misses that an ECO on the routed database should
+remove: hold of -2.4 ps at FF on four ``fill_data`` inputs, clock-pin slew of 101 ps at TT on 41
+register clock pins (limit 60 ps), and data slew over 320 ps at SS on 10 pins. The ECO is
+``flow/scripts/slice_eco.tcl``. It reads sign-off's SPEF for SS, TT and FF, splits every leaf
+clock net whose pins are over 48 ps at TT (a copy of the leaf buffer takes the far half of the
+sinks), runs ``repair_design`` and ``repair_timing -hold``, legalizes only the new and resized
+cells, takes out the wires of the changed nets and routes them again.
+
+Before routing, in the ECO's own session with all three corners loaded (so FF hold reads -1.6 ps
+where sign-off read -2.4 ps):
+
+::
+
+    slice_eco: before FF setup 184.31 ps, hold -1.63 ps
+    slice_eco: before clock pin slew at TT 101.16 ps (u_dp/g_entry3[2].re_jp_entry[133]$_DFF_P_/CLK), 41 pins over 60 ps
+    slice_eco: split FF setup 184.31 ps, hold -8.48 ps
+    slice_eco: split clock pin slew at TT 47.82 ps (u_dp/g_entry3[0].re_jp_entry[63]$_DFF_P_/CLK), 0 pins over 60 ps
+    slice_eco: held FF setup 184.31 ps, hold 4.00 ps
+
+=========================  ===============  ===========================
+estimate, before routing   routed slice     after the ECO's edits
+=========================  ===============  ===========================
+hold FF / TT / SS          -1.6 / +5.3 /    +4.0 / +8.4 / +12.1 ps
+                           +18.3 ps
+setup SS                   +34.5 ps         +34.5 ps
+clock-pin slew TT          101 ps, 41 over  48 ps, 0 over
+data slew SS               10 pins over     0 pins over
+cells added                                 12 leaf copies, 6 repair
+                                            buffers, 1 split buffer,
+                                            167 hold buffers
+=========================  ===============  ===========================
+
+Splitting the leaves made their registers earlier, so FF hold first fell to -8.5 ps on 167
+endpoints, mostly scan inputs, and hold repair then added 167 buffers.
+
+Routing did not finish in either attempt:
+
+- The first took out the wires of the 379 changed nets only. Detailed routing stopped 18 minutes
+  into its first pass with ``DRT-1231`` (``u_dp/g_entry3[0].re_jp_entry[119]$_DFF_P_/SE`` has no
+  access point), a pin of an unchanged cell beside a new one.
+- The second also took out the wires of every cell within 2 um of a changed cell (6,202 nets).
+  The first pass ended with 25,684 violations and the first optimization pass was at 19,793 when
+  the run was stopped, to free the machine for the top. At that rate the route needs well over an
+  hour at six threads.
+
+So the three misses stay open and pending. The next try should take out only the nets of the
+cells next to a changed cell on the same row, or route the changed nets alone with the others
+held, and give the router the whole machine.
