@@ -74,7 +74,8 @@ SR-1   In-order dealing refused 256 points of 5        serious   Dealing is leas
        each kind fill every slice exactly.                       that has room. 409 x 5 stays refused: no    (409 x 5)
                                                                  whole-point dealing can hold it, and
                                                                  accepting it needs points split across
-                                                                 slices, which is not built. Listed as open.
+                                                                 slices, which is not built. Listed as
+                                                                 open.
 SR-2   Port budgets count from our own mean arrival,   serious   The port registers' mean arrival is an      clock report: port registers
        but nothing pins that arrival to the                      agreed figure per corner (550 ps at SS),    within 30 ps of the agreed
        neighbours' 600 ps figure. At 480 ps an S*p               held within 30 ps, and ports are timed      figure at each corner
@@ -83,4 +84,21 @@ SR-2   Port budgets count from our own mean arrival,   serious   The port regist
 SR-3   A short p vector either hung the PCG engine or  serious   No product runs. The block answers with N   bench ``p_length``
        gave a product on stale p.                                beats of quiet NaN, sets ``P_SHORT`` and
                                                                  returns to READY with the window loaded.
+=====  ==============================================  ========  ==========================================  ==============================
+
+Changes from layout runs
+------------------------
+
+The floorplan change below came from a failing layout run, not from a review. It has not yet had
+a review of its own.
+
+=====  ==============================================  ========  ==========================================  ==============================
+id     failing case                                    severity  fix                                         covered by
+=====  ==============================================  ========  ==========================================  ==============================
+LR-1   The top has 35,845 cells (4,589 um2), not the   serious   Strip of 38 um and margins of 23.76 um      ``runs/top_second_route.rst``;
+       planned 19,000. A 20 um strip would be over               (die 859.68 x 429.84 um). Placement uses    floorplan check in CI (die
+       60% full before scan and repair, the adder                only the strip, with the stations placed    2:1, pin sides, channels)
+       tree spread into the margins and channels,                in windows and the channels closed to
+       and the top's first global route overflowed               every legalization. Global routing still
+       on 11,342 edges.                                          overflows on 5,621 edges; open.
 =====  ==============================================  ========  ==========================================  ==============================

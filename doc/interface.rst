@@ -53,33 +53,33 @@ A camera that no observation of a slice uses leaves that slice's partial sum at 
 Top ports
 ---------
 
-=================  ====  =====  ==========  ==================================================
-port               dir   width  clock       function
-=================  ====  =====  ==========  ==================================================
-``clk``            in    1                  core clock, 937.5 MHz
-``ring_clk``       in    1                  ring clock, 100 MHz, asynchronous to ``clk``
-``rst_n``          in    1      none        core reset, active low, asynchronous at the pin
-``ring_rst_n``     in    1      none        ring reset, active low, asynchronous at the pin
-``jac_tdata``      in    256    clk         Jacobian stream data
-``jac_tvalid``     in    1      clk         Jacobian stream valid
-``jac_tlast``      in    1      clk         last beat of a window
-``jac_tready``     out   1      clk         Jacobian stream ready
-``p_tdata``        in    192    clk         p of one camera, six floats
-``p_tvalid``       in    1      clk         p stream valid
-``p_tlast``        in    1      clk         last p beat of a vector
-``p_tready``       out   1      clk         p stream ready
-``sp_tdata``       out   192    clk         S*p of one camera, six floats
-``sp_tvalid``      out   1      clk         S*p stream valid
-``sp_tlast``       out   1      clk         last S*p beat of a vector
-``sp_tready``      in    1      clk         S*p stream ready
-``ring_in_data``   in    8      ring_clk    ring byte in
-``ring_in_valid``  in    1      ring_clk    ring byte valid
-``ring_out_data``  out   8      ring_clk    ring byte out
-``ring_out_valid`` out   1      ring_clk    ring byte valid
-``scan_en``        in    1      none        scan shift enable, low in functional mode
-``scan_in``        in    106    none        scan chain inputs
-``scan_out``       out   106    none        scan chain outputs
-=================  ====  =====  ==========  ==================================================
+==================  ====  =====  ==========  ==================================================
+port                dir   width  clock       function
+==================  ====  =====  ==========  ==================================================
+``clk``             in    1                  core clock, 937.5 MHz
+``ring_clk``        in    1                  ring clock, 100 MHz, asynchronous to ``clk``
+``rst_n``           in    1      none        core reset, active low, asynchronous at the pin
+``ring_rst_n``      in    1      none        ring reset, active low, asynchronous at the pin
+``jac_tdata``       in    256    clk         Jacobian stream data
+``jac_tvalid``      in    1      clk         Jacobian stream valid
+``jac_tlast``       in    1      clk         last beat of a window
+``jac_tready``      out   1      clk         Jacobian stream ready
+``p_tdata``         in    192    clk         p of one camera, six floats
+``p_tvalid``        in    1      clk         p stream valid
+``p_tlast``         in    1      clk         last p beat of a vector
+``p_tready``        out   1      clk         p stream ready
+``sp_tdata``        out   192    clk         S*p of one camera, six floats
+``sp_tvalid``       out   1      clk         S*p stream valid
+``sp_tlast``        out   1      clk         last S*p beat of a vector
+``sp_tready``       in    1      clk         S*p stream ready
+``ring_in_data``    in    8      ring_clk    ring byte in
+``ring_in_valid``   in    1      ring_clk    ring byte valid
+``ring_out_data``   out   8      ring_clk    ring byte out
+``ring_out_valid``  out   1      ring_clk    ring byte valid
+``scan_en``         in    1      none        scan shift enable, low in functional mode
+``scan_in``         in    106    none        scan chain inputs
+``scan_out``        out   106    none        scan chain outputs
+==================  ====  =====  ==========  ==================================================
 
 The three streams follow AXI4-Stream. A beat transfers on a rising edge of ``clk`` where valid
 and ready are both high. ``jac_tready`` and ``p_tready`` come straight from flops.
@@ -93,14 +93,14 @@ must be zero and are ignored.
 
 The window header is one beat and comes first.
 
-=============  ===========  =================================================
-bits           field        range
-=============  ===========  =================================================
-[255:248]      type         0x01
-[6:0]          cameras N    1 to 64
-[25:16]        points P     1 to 512
-[43:32]        observations 1 to 2048
-=============  ===========  =================================================
+=============  ============  =================================================
+bits           field         range
+=============  ============  =================================================
+[255:248]      type          0x01
+[6:0]          cameras N     1 to 64
+[25:16]        points P      1 to 512
+[43:32]        observations  1 to 2048
+=============  ============  =================================================
 
 Each point is then sent as one point record followed by its observation records. Points are
 numbered 0 to P-1 in the order in which they arrive, and observations in order within the
@@ -255,15 +255,15 @@ Registers not listed read as zero.
 
 Top node registers:
 
-====  ===========  ======  =========================================================
-reg   name         access  contents
-====  ===========  ======  =========================================================
-0     ``IDENT``    RO      0x5C
-1     ``STATUS``   RO      sticky errors: [0] ``FORMAT``, [1] ``REJECT``, [2] ``P_SHORT``,
-                           [3] ``P_LONG``
-2     ``CLEAR``    WO      a 1 in bit b clears ``STATUS`` bit b in the core
-3     ``PRODUCTS`` RO      products completed with a normal answer, modulo 256
-====  ===========  ======  =========================================================
+====  ============  ======  =========================================================
+reg   name          access  contents
+====  ============  ======  =========================================================
+0     ``IDENT``     RO      0x5C
+1     ``STATUS``    RO      sticky errors: [0] ``FORMAT``, [1] ``REJECT``, [2] ``P_SHORT``,
+                            [3] ``P_LONG``
+2     ``CLEAR``     WO      a 1 in bit b clears ``STATUS`` bit b in the core
+3     ``PRODUCTS``  RO      products completed with a normal answer, modulo 256
+====  ============  ======  =========================================================
 
 Slice node registers:
 

@@ -87,15 +87,15 @@ Jobs and pairs
 
 The work of an observation is cut into chains of five kinds.
 
-====  ==========================  =======  ====================================
-kind  chain                       length   starts from
-====  ==========================  =======  ====================================
-Q     q row r, Jc row by p        6        -0
-W     w step i, Jp column by q    2        w of the previous observation, or -0
-U     u row i, H row by w         3        -0
-R     r row r, -Jp row by u       3        q[r]
-T     t element i, Jc column by r 2        -0
-====  ==========================  =======  ====================================
+====  ===========================  =======  ====================================
+kind  chain                        length   starts from
+====  ===========================  =======  ====================================
+Q     q row r, Jc row by p         6        -0
+W     w step i, Jp column by q     2        w of the previous observation, or -0
+U     u row i, H row by w          3        -0
+R     r row r, -Jp row by u        3        q[r]
+T     t element i, Jc column by r  2        -0
+====  ===========================  =======  ====================================
 
 With three pairs each pair owns a fixed share, and every pair carries exactly twelve products an
 observation and three a point:

@@ -4,27 +4,33 @@ Runs
 One row a run that decided something. Slack is at the slow corner with 5% OCV and the
 specification's uncertainty unless noted. Records of the runs are beside this file.
 
-==================  ========  =============  ============  ========  ========  =====  =======  ===============  ==========================
-run                 commit    stage reached  WNS (ps)      TNS (ps)  hold      ovfl   DRC      area (um2)       record
-==================  ========  =============  ============  ========  ========  =====  =======  ===============  ==========================
-slice synth M = 3   6759ca6   synthesis      not timed     n/a       n/a       n/a    n/a      20,396 (macros   ``slice_sizing.rst``
-                                                                                               incl.)
-slice synth M = 2   6759ca6   synthesis      not timed     n/a       n/a       n/a    n/a      19,469           ``slice_sizing.rst``
-slice synth M = 2,  f134a2e   synthesis      not timed     n/a       n/a       n/a    n/a      17,663           ``slice_sizing.rst``
+==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
+run                 commit   stage reached  WNS (ps)       TNS (ps)  hold       ovfl    DRC  area (um2)      record
+==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
+slice synth M = 3   6759ca6  synthesis      not timed      n/a       n/a        n/a     n/a  20,396 (macros  ``slice_sizing.rst``
+                                                                                             incl.)
+slice synth M = 2   6759ca6  synthesis      not timed      n/a       n/a        n/a     n/a  19,469          ``slice_sizing.rst``
+slice synth M = 2,  f134a2e  synthesis      not timed      n/a       n/a        n/a     n/a  17,663          ``slice_sizing.rst``
 narrow select
-slice place         f134a2e   placement      +105          0         not met   n/a    n/a      18,834 design    ``slice_first_tree.rst``
-slice first tree    f134a2e   clock tree     -297          -9,419    5,626     n/a    n/a      stopped          ``slice_first_tree.rst``
-                              (failed)                               endpoints
-slice tree a4       6f10750   clock tree     +19.8         0         +4.8 FF   n/a    n/a      hold buffers     ``slice_tree_attempts.rst``
-                              (repaired)                                                       6.15% of cells
-top global place    48272cb   global place   -2,726        -2.35e6   -1,723    n/a    n/a      297,444 design   ``top_first_placement.rst``
-                                             (into slices)                                     with slices
-slice route         6f10750   routed, GDS,   +34.3         0         -2.4 FF   0      0        8,519 cells,     ``slice_first_route.rst``
-                    (RTL)     sign-off                                                         57.1% util.
-top tree and        f4c4d33   global route   -275          -9.9e4    -455      11,342 n/a      297,707 design   ``top_first_route.rst``
-global route                  (failed)       (estimated)             (no                       with slices
+slice place         f134a2e  placement      +105           0         not met    n/a     n/a  18,834 design   ``slice_first_tree.rst``
+slice first tree    f134a2e  clock tree     -297           -9,419    5,626      n/a     n/a  stopped         ``slice_first_tree.rst``
+                             (failed)                                endpoints
+slice tree a4       6f10750  clock tree     +19.8          0         +4.8 FF    n/a     n/a  hold buffers    ``slice_tree_attempts.rst``
+                             (repaired)                                                      6.15% of cells
+top global place    48272cb  global place   -2,726         -2.35e6   -1,723     n/a     n/a  297,444 design  ``top_first_placement.rst``
+                                            (into slices)                                    with slices
+slice route         6f10750  routed, GDS,   +34.3          0         -2.4 FF    0       0    8,519 cells,    ``slice_first_route.rst``
+                    (RTL)    sign-off                                                        57.1% util.
+top tree and        f4c4d33  global route   -275           -9.9e4    -455       11,342  n/a  297,707 design  ``top_first_route.rst``
+global route                 (failed)       (estimated)              (no                     with slices
                                                                      repair)
-==================  ========  =============  ============  ========  ========  =====  =======  ===============  ==========================
+top strip 38 um,    55420c5  global route   -533           -1,058    -8.2       5,621   n/a  4,418 hold      ``top_second_route.rst``
+stations, trunk              (overflow                                                       buffers
+                             kept)
+top margins 30 um   9e4254a  global route   +0.65          0         +4.8       22,852  n/a  withdrawn       ``top_second_route.rst``
+                             (overflow
+                             kept)
+==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures
 are sign-off's on the routed slice at SS (hold at FF). The top's are the flow's own after the

@@ -5,16 +5,16 @@ The first synthesis of the slice ran at the planned ``MULTIPLIERS`` = 3 (commit 
 synthesis at the slow corner, hierarchical, LVT first with RVT and SLVT, empty adder map). We then
 synthesized the same RTL at ``MULTIPLIERS`` = 2 and ran the workload bench on both settings.
 
-======================  ==============  ==============
-figure                  MULTIPLIERS = 3  MULTIPLIERS = 2
-======================  ==============  ==============
-synthesized cells       75,953          68,330
-area with macros, um2   20,396          19,469
-standard-cell area, um2 9,208           8,281
-dp without FP units     39,150          38,535
-cycles per observation  13.41           19.78
-cycles x multipliers    40.23           39.56
-======================  ==============  ==============
+=======================  ===============  ==============
+figure                   MULTIPLIERS = 3  MULTIPLIERS = 2
+=======================  ===============  ==============
+synthesized cells        75,953           68,330
+area with macros, um2    20,396           19,469
+standard-cell area, um2  9,208            8,281
+dp without FP units      39,150           38,535
+cycles per observation   13.41            19.78
+cycles x multipliers     40.23            39.56
+=======================  ===============  ==============
 
 The specification plans about 26,000 cells a slice. Two multipliers come nearest, so the package
 now sets ``MULTIPLIERS`` = 2, and the workload goal (at most 40.5) holds with more room than at

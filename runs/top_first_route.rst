@@ -42,7 +42,7 @@ worst setup endpoint               u_slice7/       u_slice7/
                                    scan_en         fill_data[5]
 hold WNS                           -199 ps (after  -455 ps (no
                                    repair)         hold repair)
-hold buffers                       10,996, stopped none
+hold buffers                       10,996          none
 =================================  ==============  ==============
 
 Global route

@@ -26,15 +26,15 @@ Floorplan and placement
   legalization now hardens the channel blockages for its own run and may move a cell up to 100 um
   (``top_legalize.tcl``).
 
-Cells after placement, by area:
+Cells after placement, by where they stand:
 
-=======================  ==========  =============  =============  ==========
-unit                     strip       south margin   north margin   channels
-=======================  ==========  =============  =============  ==========
-adder tree               18,810      2              9              0
-ingress, egress, control 10,660      16             5              39
-fill stations            1           1,095          1,095          2
-=======================  ==========  =============  =============  ==========
+========================  ==========  =============  =============  ==========
+unit                      strip       south margin   north margin   channels
+========================  ==========  =============  =============  ==========
+adder tree                18,810      2              9              0
+ingress, egress, control  10,660      16             5              39
+fill stations             1           1,095          1,095          2
+========================  ==========  =============  =============  ==========
 
 Clock tree
 ----------
@@ -109,6 +109,37 @@ three slices and the scan chains of four slices share 21.6 um of margin with the
 pins. The south margin is the worse one because the 230 scan, ring and reset pins entered it
 beside those windows. Detailed routing was not started on this result.
 
-For the next run the strip grows to 63.9 um, so that the margins grow to 30.24 um (40% more
-horizontal tracks) at 2:1 (die 885.6 x 442.8 um), the south pins move under the strip, and the
-station windows widen to 64 um.
+Wider margins (tried and withdrawn)
+-----------------------------------
+
+To give the margins more horizontal tracks we grew the strip to 63.9 um and the margins to
+30.24 um (die 885.6 x 442.8 um), moved the south pins under the strip and widened the station
+windows to 64 um. The tree and repair came out as before (slice clock pins 311.8 to 317.0 ps, top
+registers 628 to 748 ps, setup +0.65 ps and hold +4.80 ps after 2,182 hold buffers, placement
+parasitics), but global routing became much worse:
+
+::
+
+    M2             2973592        920147           30.94%             7 /  0 / 12954
+    M3             3704321        624520           16.86%             1 /  7 / 2780
+    M4             2826629        836663           29.60%             5 /  0 / 5444
+    M6             1764443        480486           27.23%             3 /  0 / 1595
+    Total         15816989       3163282           20.00%            16 / 13 / 22852
+    [INFO GRT-0018] Total wirelength: 1960611 um
+
+Its report has 3,860 entries in the north margin at x 50 to 150 um and 4,290 over the north-west
+corner of slice 4, where the strip meets the north margin, with 1.96 million um of wire
+against 1.53 million in the run above. We did not find the cause in the time left, so the floorplan is back at the 38 um strip of
+the run above, which is the state committed. Two things are not understood and must be settled
+before the next run:
+
+- The global router reports zero capacity for vertical crossings over the slices, although the
+  slice abstract blocks only M1 to M6 (its LEF names no M7, and 36 M7 straps of the top grid
+  cross each slice). If M7 over the slices is really closed to it, every net between the
+  margins must use a column channel.
+- Why the wider strip moved the worst congestion from the fill stations to the north-west corner
+  and added 28% of wire.
+
+Detailed routing, GDS and the top's ``signoff run`` have not run in this record. Flat timing, the
+clock report per slice instance, scan shift through the top's chains and the other own checks on
+the top wait for a routed top.

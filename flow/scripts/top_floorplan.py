@@ -7,10 +7,10 @@ from lef_sizes import read_sizes
 X_GRID = 0.432           # eight sites, and a multiple of the M5 pitch, so slice pins stay on track
 Y_GRID = 2.16
 CHANNEL = 12.0           # plain channel between slices, the specification's limit
-STRIP = 63.9             # west strip for the ingress, egress, tree, control and ring node
+STRIP = 38.0             # west strip for the ingress, egress, tree, control and ring node
 MARGIN = 18.0            # north and south margins for the fill-bus branches and reduction lanes
 CORE_MARGIN = 2.16
-STATION = 64.0           # width of the window that holds one station
+STATION = 48.0           # width of the window that holds one station
 FILL_PINS = 99.3         # middle of a slice's fill pins, from its west edge
 RED_PINS = 49.1          # middle of a slice's reduction pins, from its west edge
 

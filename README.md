@@ -33,7 +33,9 @@ Figures name the run or commit that produced them. Nothing here is signed off ye
 | mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants |
 | line and branch coverage | 90% | slice 100% / 100%, top 100% / 100% | sign-off coverage, in CI |
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift | `checks/scan_shift.py`, routed slice |
-| top routing, flat timing, top clock report | specification | not reached (top stopped at global route) | `runs/top_first_route.rst` |
+| top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, stations in windows, slice clock pins 303 to 328 ps, top registers 606 to 745 ps (estimated, over 600 ps and 100 ps) | `runs/top_second_route.rst` |
+| top global route | no overflow | 5,621 edges over (open) | `runs/top_second_route.rst` |
+| top routing, flat timing, top clock report | specification | not reached (top stopped at global route) | `runs/top_second_route.rst` |
 
 ## Running
 
@@ -68,10 +70,18 @@ keeps a digest a stage), then runs `signoff run` whole on each level and the own
   fill inputs (-2.4 ps), clock-pin slew at TT, data slew at SS, IR drop (1.35% against 1%), the
   rtl comparison (registers that synthesis rebuilt without names) and the run record
   (`runs/slice_first_route.rst`).
-- The top has not been routed. Its register tree arrives 840 to 1,240 ps after the `clk` pin at
-  placement, balanced against the slices' own insertion, and its global route did not converge
-  (`runs/top_first_route.rst`). Top GDS, the top's `signoff run`, flat timing across both levels,
-  the clock report per slice instance and the top's own checks have therefore not run.
+- The top has not been routed. Its floorplan now follows the plan (a 38 um strip that holds the
+  adder tree, stations placed in windows along the margins, the trunk to the slice clock pins
+  built by hand and the register branches delayed to the slices' register time), but global
+  routing still overflows on 5,621 edges at the fill stations in the margins, and a try with
+  30 um margins was worse (`runs/top_second_route.rst`). The global router also takes M7 over the
+  slices as closed, which is not understood. Top GDS, the top's `signoff run`, flat timing across
+  both levels, the clock report per slice instance and the top's own checks have not run.
+- After the tree, estimated: the slice clock pins arrive at 303 to 328 ps, so the slices'
+  registers reach about 650 ps, over the 600 ps limit; the top's registers spread over 139 ps, over
+  100 ps, with a mean of 668 ps against the agreed port arrival of 550 ps.
+- The slice's ECO for hold and slew (`flow/scripts/slice_eco.tcl`, `runs/slice_eco.rst`) clears
+  the three misses before routing, but its routing did not finish, so they stay pending.
 - The top's mutant score is 24 of 30 against 26 (`signoff/pending`); the survivors change nothing
   that a port can show.
 - SLVT is 31.4% of the top's cells at synthesis, over the 28% limit (`runs/top_first_placement.rst`).
