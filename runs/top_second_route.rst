@@ -130,15 +130,17 @@ parasitics), but global routing became much worse:
 Its report has 3,860 entries in the north margin at x 50 to 150 um and 4,290 over the north-west
 corner of slice 4, where the strip meets the north margin, with 1.96 million um of wire
 against 1.53 million in the run above. We did not find the cause in the time left, so the floorplan is back at the 38 um strip of
-the run above, which is the state committed. Two things are not understood and must be settled
-before the next run:
+the run above, which is the state committed. Two findings bear on the next run:
 
-- The global router reports zero capacity for vertical crossings over the slices, although the
-  slice abstract blocks only M1 to M6 (its LEF names no M7, and 36 M7 straps of the top grid
-  cross each slice). If M7 over the slices is really closed to it, every net between the
-  margins must use a column channel.
-- Why the wider strip moved the worst congestion from the fill stations to the north-west corner
-  and added 28% of wire.
+- The global router does not route over the slices on M7, although the slice abstract blocks only
+  M1 to M6 (its LEF names no M7). We routed one crossing net of the 30 um run alone, with every
+  other net set aside, once as it stood and once with the top grid's M7 straps taken out. Both
+  times the router ran 70 um east to the slice's edge, where the abstract leaves a 2.16 um rim
+  free on every layer, and went north on M3 there, rather than straight over the slice on M7
+  (533 um of wire against about 390). So every net between the margins must use a column channel
+  or a slice's rim, and the router takes M7 over the slices as closed.
+- The wider strip moved the worst congestion from the fill stations to the north-west corner and
+  added 28% of wire, for a reason not yet found.
 
 Detailed routing, GDS and the top's ``signoff run`` have not run in this record. Flat timing, the
 clock report per slice instance, scan shift through the top's chains and the other own checks on

@@ -81,9 +81,10 @@ export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_top.tcl
-# The global router takes M7 over the slices as blocked, like M1 to M6, so the
-# few nets that must cross a slice north to south overflow there. The detailed
-# router sees M7 free and routes them. The overflow is kept as a report.
+# The global router takes M7 over the slices as closed, like M1 to M6, and the
+# margins still overflow at the fill stations. The run goes on with the overflow
+# reported, so that repair and detailed routing can be judged, and stops there
+# if detailed routing leaves violations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 export MIN_ROUTING_LAYER = M2

@@ -74,8 +74,8 @@ keeps a digest a stage), then runs `signoff run` whole on each level and the own
   adder tree, stations placed in windows along the margins, the trunk to the slice clock pins
   built by hand and the register branches delayed to the slices' register time), but global
   routing still overflows on 5,621 edges at the fill stations in the margins, and a try with
-  30 um margins was worse (`runs/top_second_route.rst`). The global router also takes M7 over the
-  slices as closed, which is not understood. Top GDS, the top's `signoff run`, flat timing across
+  30 um margins was worse (`runs/top_second_route.rst`). A one-net test shows that the global router
+  takes M7 over the slices as closed, so crossings between the margins use the channels. Top GDS, the top's `signoff run`, flat timing across
   both levels, the clock report per slice instance and the top's own checks have not run.
 - After the tree, estimated: the slice clock pins arrive at 303 to 328 ps, so the slices'
   registers reach about 650 ps, over the 600 ps limit; the top's registers spread over 139 ps, over
