@@ -83,8 +83,8 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_top.tcl
 # The global router takes M7 over the slices as closed, like M1 to M6, and the
 # margins still overflow at the fill stations. The run goes on with the overflow
-# reported, so that repair and detailed routing can be judged, and stops there
-# if detailed routing leaves violations.
+# reported, so that repair and detailed routing can be judged. Whatever the
+# detailed router leaves shows in its report and in sign-off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 export MIN_ROUTING_LAYER = M2
