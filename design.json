@@ -12,6 +12,7 @@
     "rtl/spu_p_ingress.sv",
     "rtl/spu_red_station.sv",
     "rtl/spu_reduce_tree.sv",
+    "rtl/spu_reset_stage.sv",
     "rtl/spu_regfile_64x64.sv",
     "rtl/spu_ring_node.sv",
     "rtl/spu_slice.sv",

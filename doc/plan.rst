@@ -322,6 +322,15 @@ Placement of the top follows the floorplan by three rules, each enforced by the 
 - After global placement the margins are opened for repair buffers, while the channels stay closed
   to every legalization. A buffer that lands in a column channel would join wires across the slices,
   where no horizontal layer is free.
+- The strip's registers that capture each slice's ``ready`` and ``done`` stand in the strip's
+  corner on the slice's row, beside the array. Placed among the strip's other logic, the register
+  of slice 3 stood 270 um up the strip, the buffers of its net were placed on the straight line over
+  the slices, and legalization left one unbuffered hop of 440 um (run 12 in
+  ``runs/top_third_route.rst``).
+- The ring reset leaves the synchronizer through one register for each row and then one register
+  for each slice, each an instance of ``spu_reset_stage``, so that every slice's register sits by
+  its slice's pin. As one vector in one block, synthesis merged the eight equal registers into one,
+  whose net then ran from the south margin straight over two slices to the north row.
 
 - ``p_`` and ``sp_`` pins are on the west edge.
 - ``jac_`` pins are on the north edge over its first 60 um or so, on M5 and M7, because 259 pins do

@@ -53,9 +53,13 @@ module spu_top
 
   // RING RESET
   // The top node and every slice node leave reset in the same cycle, two registers after the
-  // synchronizer, so a frame cut by the reset is dropped whole by the first node.
+  // synchronizer, so a frame cut by the reset is dropped whole by the first node. The first
+  // stage has one register for each row of slices and the second one register for each
+  // slice, each its own instance (spu_reset_stage), so that every slice's register can sit
+  // beside the slice's pin on its own row.
   logic              ring_rst_n_sync;
-  logic              ring_rst_trunk;
+  logic              ring_rst_trunk_south;
+  logic              ring_rst_trunk_north;
   logic              ring_rst_top;
   logic [SLICES-1:0] ring_rst_slice;
 
@@ -66,10 +70,31 @@ module spu_top
     .sync_out(ring_rst_n_sync)
   );
 
-  always_ff @(posedge ring_clk) begin
-    ring_rst_trunk <= !ring_rst_n_sync;
-    ring_rst_top <= ring_rst_trunk;
-    ring_rst_slice <= {SLICES{ring_rst_trunk}};
+  spu_reset_stage u_ring_reset_south (
+    .clk(ring_clk),
+    .rst_in(!ring_rst_n_sync),
+    .rst_out(ring_rst_trunk_south)
+  );
+
+  spu_reset_stage u_ring_reset_north (
+    .clk(ring_clk),
+    .rst_in(!ring_rst_n_sync),
+    .rst_out(ring_rst_trunk_north)
+  );
+
+  spu_reset_stage u_ring_reset_top (
+    .clk(ring_clk),
+    .rst_in(ring_rst_trunk_south),
+    .rst_out(ring_rst_top)
+  );
+
+  // Slices 0 to 3 form the south row and slices 4 to 7 the north row.
+  for (genvar s = 0; s < SLICES; s++) begin : g_ring_reset
+    spu_reset_stage u_ring_reset_slice (
+      .clk(ring_clk),
+      .rst_in(s < SLICES / 2 ? ring_rst_trunk_south : ring_rst_trunk_north),
+      .rst_out(ring_rst_slice[s])
+    );
   end
 
   // JACOBIAN INGRESS

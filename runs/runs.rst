@@ -44,6 +44,9 @@ taps                         (overflow                                          
 top run 12, no      n/a      global route   -135.7         n/a       +4.4       2,453   n/a  3,482 hold      ``top_third_route.rst``
 placer repair                (overflow                                                       buffers
                              kept)
+top run 13, ring    n/a      global route   +3.0           n/a       -9.6       0       n/a  70 hold         ``top_detailed_route.rst``
+reset stages, row            and repair     (+0.4 after                                      buffers
+endpoints                                   repair)
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

@@ -24,6 +24,14 @@ foreach window $top_floorplan(windows) {
     }
   }
 }
-puts "top_release: [llength [$block getBlockages]] soft channel blockages kept"
+# The row endpoints (top_stations.tcl) are the other cells fixed there.
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "top_release: [llength [$block getBlockages]] soft channel blockages kept, $released more fixed cells released"
 
 source $::env(FLOW_SCRIPTS)/global_place_checks.tcl

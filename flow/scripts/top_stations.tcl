@@ -75,38 +75,20 @@ proc station_groups {unit cells} {
   }
   return $groups
 }
-source $::env(TOP_FLOORPLAN_TCL)
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-
-set occupied {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [[$inst getMaster] getType] eq "BLOCK"} continue
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-
-foreach window $top_floorplan(windows) {
-  lassign $window unit west south east north
-  lassign [lmap value [lrange $window 1 end] {expr {round($value * $units)}}] west south east north
-  set named {}
-  foreach inst [$block getInsts] {
-    if {[string first "$unit/" [$inst getName]] == 0} {
-      lappend named [list [$inst getName] $inst]
-    }
-  }
-  if {![llength $named]} {
-    error "top_stations: no cell of $unit"
-  }
-  set cells [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
-  set groups [station_groups $unit $cells]
-
+# Cells of one group stand side by side in a row of the window, the groups
+# filling its rows from the south, a column at a time, around cells already placed.
+proc place_groups {unit groups west south east north} {
+  global top_occupied
+  set block [ord::get_db_block]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $south && [$box yMax] <= $north && [$box xMin] <= $west && [$box xMax] >= $east} {
       lappend rows $row
     }
+  }
+  if {![llength $rows]} {
+    error "top_stations: no row under the window of $unit"
   }
   set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
   set columns [expr {int(ceil([llength $groups] / double([llength $rows])))}]
@@ -123,7 +105,7 @@ foreach window $top_floorplan(windows) {
       incr width [[$inst getMaster] getWidth]
     }
     set x [expr {$west + (int($column * $pitch) / $site) * $site}]
-    set spans [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    set spans [expr {[dict exists $top_occupied $y] ? [dict get $top_occupied $y] : {}}]
     while {1} {
       set clear 1
       foreach span $spans {
@@ -138,7 +120,7 @@ foreach window $top_floorplan(windows) {
     if {$x + $width > $east} {
       error "top_stations: $unit does not fit its window"
     }
-    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    dict lappend top_occupied $y [list $x [expr {$x + $width}]]
     foreach inst $group {
       $inst setOrient [$row getOrient]
       $inst setLocation $x $y
@@ -147,5 +129,88 @@ foreach window $top_floorplan(windows) {
     }
     incr index
   }
-  puts "top_stations: $unit, [llength $groups] groups of [llength $cells] cells in $columns columns of [llength $rows] rows"
+  return [list $columns [llength $rows]]
+}
+
+source $::env(TOP_FLOORPLAN_TCL)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+set ::top_occupied {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] getType] eq "BLOCK"} continue
+  set box [$inst getBBox]
+  dict lappend ::top_occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+foreach window $top_floorplan(windows) {
+  lassign $window unit west south east north
+  lassign [lmap value [lrange $window 1 end] {expr {round($value * $units)}}] west south east north
+  set named {}
+  foreach inst [$block getInsts] {
+    if {[string first "$unit/" [$inst getName]] == 0} {
+      lappend named [list [$inst getName] $inst]
+    }
+  }
+  if {![llength $named]} {
+    error "top_stations: no cell of $unit"
+  }
+  set cells [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+  set groups [station_groups $unit $cells]
+  lassign [place_groups $unit $groups $west $south $east $north] columns rows
+  puts "top_stations: $unit, [llength $groups] groups of [llength $cells] cells in $columns columns of $rows rows"
+}
+
+# ROW ENDPOINTS
+# The strip's registers that capture one slice's output (TOP_ROW_ENDPOINTS, one
+# bit a slice) stand in the strip's corner on the slice's row, in its last 6 um
+# beside the array, south for slices 0 to 3 and north for 4 to 7, each with the
+# cell that drives its D input. Placed
+# by the strip's other logic, ready_q[3] stood 270 um up the strip, so the
+# buffers of its net were put on the straight line over the slices and then
+# legalized to both ends of it, leaving one unbuffered hop of 440 um (-135.7 ps).
+set array_west [expr {round([lindex $top_floorplan(array) 0] * $units)}]
+set array_south [expr {round([lindex $top_floorplan(array) 1] * $units)}]
+set array_north [expr {round([lindex $top_floorplan(array) 3] * $units)}]
+set core [$block getCoreArea]
+set slices [llength $top_floorplan(slots)]
+set ends [dict create south {} north {}]
+foreach prefix $::env(TOP_ROW_ENDPOINTS) {
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "$prefix\\\[" $name] != 0 && [string first "$prefix\[" $name] != 0} continue
+    if {![[$inst getMaster] isSequential]} continue
+    if {![regexp {\[(\d+)\\?\]} [string range $name [string length $prefix] end] -> slice]} {
+      error "top_stations: no slice index in $name"
+    }
+    if {$slice >= $slices} {
+      error "top_stations: $name names slice $slice of $slices"
+    }
+    set group [list $inst]
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL"} {
+      foreach iterm [$data getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$driver getMaster] isSequential] && [$driver getPlacementStatus] ne "FIRM"} {
+          set group [list $driver $inst]
+        }
+      }
+    }
+    dict lappend ends [expr {$slice < $slices / 2 ? "south" : "north"}] [list $slice $name $group]
+    incr found
+  }
+  if {$found != $slices} {
+    error "top_stations: $found registers named $prefix, not $slices"
+  }
+}
+foreach side {south north} {
+  set groups [lmap entry [lsort -dictionary -index 1 [dict get $ends $side]] {lindex $entry 2}]
+  set west [expr {$array_west - round(6 * $units)}]
+  if {$side eq "south"} {
+    place_groups "the south row's endpoints" $groups $west [$core yMin] $array_west $array_south
+  } else {
+    place_groups "the north row's endpoints" $groups $west $array_north $array_west [$core yMax]
+  }
+  puts "top_stations: [llength $groups] endpoint registers of the $side row at the strip's $side end"
 }

@@ -63,6 +63,9 @@ export SCAN_PLAN = ring_clk 1 1 clk 8 2
 export SCAN_REGIONS = strip margins
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_stations.tcl
+# The strip's registers of each slice's ready and done stand at the strip's end
+# on the slice's row (top_stations.tcl).
+export TOP_ROW_ENDPOINTS = u_top_ctrl/ready_q u_top_ctrl/done_q
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_release.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
