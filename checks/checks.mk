@@ -102,7 +102,7 @@ checks-slew:
 # Every check must fail on its planted fault or missing input. These run on the
 # slice's placed database and synthesized netlists, so they need no routed layout.
 CHECKS_BAD = $(CHECKS_OUT)/bad
-SLICE_PLACED_DB ?= $(CHECKS_SLICE)/3_3_place_gp.odb
+SLICE_PLACED_DB ?= build/flow/spu_slice/results/asap7/spu_slice/base/3_3_place_gp.odb
 
 checks-bad:
 	mkdir -p $(CHECKS_BAD)

@@ -21,7 +21,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/spu_top/config.mk WORK_HOME=$(TOP_WORK)
 SLICE_ABSTRACT = $(FLOW_BUILD)/spu_slice_abstract
 
 .PHONY: flow-slice-synth flow-slice-floorplan flow-slice-gp flow-slice-place flow-slice-check \
-  flow-slice-report flow-slice-congestion flow-slice-image flow-slice-abstract flow-check-bad flow-ci \
+  flow-slice-report flow-slice-congestion flow-slice-image flow-routed-images flow-slice-abstract flow-check-bad flow-ci \
   flow-top-synth flow-top-floorplan flow-top-place flow-top-budgets flow-top-check
 
 # SLICE
@@ -59,6 +59,13 @@ flow-slice-congestion:
 flow-slice-image:
 	IMAGE_DB=$(notdir $(SLICE_CHECK_DB)) IMAGE_PNG=$(CURDIR)/$(SLICE_WORK)/spu_slice_placed.png \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
+
+# Pictures of the routed levels, as committed under runs/.
+flow-routed-images:
+	IMAGE_DB=6_final.odb IMAGE_SDC=6_final.sdc IMAGE_PNG=$(CURDIR)/$(SLICE_WORK)/spu_slice_routed.png \
+	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
+	IMAGE_DB=6_final.odb IMAGE_SDC=6_final.sdc IMAGE_PNG=$(CURDIR)/$(TOP_WORK)/spu_top_routed.png \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
 
 # The floorplan check must fail on a database that is not one, and on a placed
 # slice with one macro turned away from the datapath and one chain cut. The flow's

@@ -1100,6 +1100,44 @@ module spu_tb;
     check_products();
   endtask
 
+  // A ring reset clears every ring copy, and a core held in reset sends no new values. Every
+  // register read here must be zero, although the product before left counts in every slice.
+  task automatic ring_reset_in_core_reset();
+    int first;
+    int index;
+    logic [2:0] registers [3] = '{OBS_LO, POINTS, CYCLES_LO};
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    ring_cycles(4);
+    reset_pulse(0, 1);
+    ring_cycles(8);
+
+    first = frames_queued;
+    void'(ring_queue(ring_header(1'b0, 0, STATUS), 8'h00));
+    void'(ring_queue(ring_header(1'b0, 0, PRODUCTS), 8'h00));
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        void'(ring_queue(ring_header(1'b0, 1 + s, registers[i]), 8'h00));
+      end
+    end
+    ring_wait(frames_queued - 1);
+    for (int frame = first; frame < frames_queued; frame++) begin
+      index = frame % FRAMES;
+      if (frame_lost[index]) begin
+        fail($sformatf("ring frame %02h lost in a core reset", frame_bytes[index][0]));
+      end else if (frame_result[index] != 8'h00) begin
+        fail($sformatf("ring frame %02h reads %02h after a ring reset inside a core reset, expected 00",
+                       frame_bytes[index][0], frame_result[index]));
+      end
+    end
+
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    check_ready_rise();
+  endtask
+
   task automatic test_ring_reset();
     int frame;
     logic [7:0] value;
@@ -1135,6 +1173,9 @@ module spu_tb;
     load_window(1);
     run_vector(1);
     check_slice_registers(1);
+
+    // inside a held core reset
+    ring_reset_in_core_reset();
 
     // a ring reset at its minimum length while idle, then the core
     reset_pulse(0, 1);

@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(IMAGE_DB) 2_floorplan.sdc
+set sdc 2_floorplan.sdc
+if {[info exists ::env(IMAGE_SDC)]} {
+  set sdc $::env(IMAGE_SDC)
+}
+load_design $::env(IMAGE_DB) $sdc
 
 # PLACED LAYOUT
 # Supply straps are hidden so that the standard cells between the macro columns show.

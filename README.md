@@ -30,7 +30,7 @@ Figures name the run or commit that produced them. Nothing here is signed off ye
 | slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | pass (was 101 ps on 41 pins, and 10 data pins over) | sign-off clocks and electrical, slice after the first ECO round |
 | slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 295 to 378 ps, SRAM pins 314 to 371 ps, skew 82 ps | `checks/clock_report.tcl` on the routed slice |
 | hold buffers, SLVT, utilization | under 10%, at most 28% | 7.25%, 14.0%, 57.1% | `checks/cell_shares.tcl`, routed slice |
-| mutants, all modules / control | 85% / 70% | top 76.7% / 85% (open), slice 86.7% / 85% | sign-off mutants (top on the RTL with the ring-reset stages) |
+| mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants (top on the RTL with the ring-reset stages, bench with the ring reset inside a core reset) |
 | line and branch coverage | 90% | slice 100% / 100%, top 100% / 100% | sign-off coverage, in CI |
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift | `checks/scan_shift.py`, routed slice |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, row endpoints in the strip's corners, slice clock pins 330 to 335 ps, top registers 664 to 715 ps, setup +3.0 ps, hold -9.6 ps (estimated after the tree, top over 600 ps) | run 13, `runs/top_detailed_route.rst` |
