@@ -150,7 +150,7 @@ build-slice:
 	$(STAGE) --stamp $(STAMPS)/slice_finish --inputs $(SLICE_RESULTS)/5_route.odb \
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- $(SLICE_DO) do-finish do-gds
 	$(STAGE) --stamp $(STAMPS)/slice_eco --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
-	  flow/scripts/slice_eco.tcl constraints/spu_slice.sdc \
+	  flow/scripts/slice_eco.tcl flow/scripts/slice_vt_swap.tcl constraints/spu_slice.sdc \
 	  --outputs $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-eco
 
@@ -161,7 +161,9 @@ build-slice:
 # fast-corner hold by about 15 ps, so a second round repairs hold alone, with
 # a margin of 6 ps, and routes the whole slice again too (variant eco, which
 # every later step reads). Routing only the changed nets and their neighbours
-# stopped on DRT-1231 in its second pass.
+# stopped on DRT-1231 in its second pass. Its new wires left one net over its
+# slew limit, whose driver then takes its SLVT flavour (slice_vt_swap.tcl),
+# which needs no new wire.
 SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/eco1
 flow-slice-eco:
 	mkdir -p $(SLICE_ECO1_RESULTS) $(SLICE_WORK)/reports/asap7/spu_slice/eco1 $(SLICE_WORK)/logs/asap7/spu_slice/eco1
@@ -177,6 +179,10 @@ flow-slice-eco:
 	  ECO_OUTPUT_SDC=$(SLICE_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(SLICE_WORK)/reports/asap7/spu_slice/eco \
 	  openroad -exit -no_init -threads 7 flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_eco.log 2>&1
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(SLICE_DO) FLOW_VARIANT=eco do-6_report
+	SWAP_DB=$(SLICE_ECO_RESULTS)/6_final.odb SWAP_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef SWAP_SDC=constraints/spu_slice.sdc \
+	  SWAP_OUTPUT_DB=$(SLICE_ECO_RESULTS)/6_1_fill.odb \
+	  openroad -exit -no_init -threads 7 flow/scripts/slice_vt_swap.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_vt_swap.log 2>&1
 	$(SLICE_DO) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-slice-synth-fresh:

@@ -97,5 +97,49 @@ Its first try split no leaf but stopped in the script (``invalid command name "N
 leaf threshold of 48 ps found a leaf at 50.3 ps; the split threshold is now the 60 ps limit for
 this round. Its second try routed the changed nets and their neighbours only and stopped in its
 second pass on ``DRT-1231`` (``u_dp/g_slot[0].h_entry[23]$_DFF_P_/SI`` has no access point), as
-the first round's first attempt did. The round now routes the whole slice again, like the first;
-that run had not finished when this record was written.
+the first round's first attempt did. The round now routes the whole slice again, like the first.
+
+That run took 1 h 54 min on 7 threads, 25 to 28 GB. The router started from 16,347 violations
+after its first pass and reached 0 in its ninth pass (4,920, 3,895, 274, 37, 6, 6, 2, 0 in the
+passes after). Sign-off's whole run on it (``build/signoff/spu_slice_eco2``, recorded in
+``runs/signoff.csv``):
+
+::
+
+    FAIL  slack        36 of 37 items passed
+            fail pending/hold/*/FF: nothing fails under the pending row spu_slice:slack:hold/*/FF: remove the row
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst u_dp/_22053_/B2 0.3228 ns (at most 0.32), u_dp/_20977_/B1 0.3215 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.3481 % (at most 1)
+    figures: setup_slack_ns=0.033727 hold_slack_ns=0.00336
+
+Hold now passes at every corner, so the pending row goes. The two slew misses are loads of one net,
+``u_dp/_08919_``, driven by a NAND2x1 in RVT that the new wires left 3 ps over. Its driver takes
+the SLVT flavour of the same cell (``slice_vt_swap.tcl``, run after the round's final report),
+which has the same footprint and pins, so no wire changes and only the final report, GDS and
+views are written again. The flow's own check of the swap, with the round's extraction at SS:
+
+::
+
+    slice_vt_swap: 2 pins over their slew limit at SS
+    slice_vt_swap: u_dp/_20967_ NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_SL (load u_dp/_22053_/B2)
+    slice_vt_swap: 1 drivers swapped, 0 pins still over
+
+======================  ==================  ==================  ==================
+sign-off, slice         first round         second round        second round, swap
+======================  ==================  ==================  ==================
+setup SS / TT / FF      +34.9 / +133.0 /    +33.7 ps (worst)    +33.7 / +131.3 /
+                        +184.2 ps                               +183.3 ps
+hold SS / TT / FF       +18.0 / +2.7 /      +3.4 ps (worst)     +18.0 / +10.0 /
+                        -10.6 ps                                +3.4 ps
+data slew at SS         pass                2 pins over         pass (worst 304 ps)
+IR drop                 1.35%               1.35%               1.35% (open)
+verdict                 FAIL                FAIL                OPEN (rtl, ir)
+======================  ==================  ==================  ==================
+
+Sign-off's whole run on the swapped slice (``build/signoff/spu_slice_eco3``, recorded in
+``runs/signoff.csv``) ends ``SIGNOFF OPEN spu_slice (not signed off): 25 passed; open: rtl, ir``.
+Clock-pin slew at TT is 48.9 ps against 60. The slice views were written again from this result,
+one corner a session, and their LEF is unchanged.
+

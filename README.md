@@ -23,12 +23,12 @@ Figures name the run or commit that produced them. Nothing here is signed off ye
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
 | cycles per observation x multipliers | at most 40.5 | 19.78 x 2 = 39.56 | bench `workload`, same run |
 | slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,258 at 2 (53,254 at 3) | sign-off size, `runs/slice_sizing.rst` |
-| slice setup, SS / TT / FF | 0 | +34.9 / +133.0 / +184.2 ps | sign-off slack, slice after the first ECO round (`runs/slice_eco.rst`) |
-| slice hold, SS / TT / FF | 0 | +18.0 / +2.7 / -10.6 ps on 62 scan inputs (open; second ECO round routing) | sign-off slack, slice after the first ECO round |
-| slice routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, slice after the first ECO round |
-| slice IR drop | 1% (slice share) | 1.35% (open) | sign-off ir, slice after the first ECO round |
-| slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | pass (was 101 ps on 41 pins, and 10 data pins over) | sign-off clocks and electrical, slice after the first ECO round |
-| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 295 to 378 ps, SRAM pins 314 to 371 ps, skew 82 ps | `checks/clock_report.tcl` on the routed slice |
+| slice setup, SS / TT / FF | 0 | +33.7 / +131.3 / +183.3 ps | sign-off slack, slice after the second ECO round and its Vt swap (`runs/slice_eco.rst`, `build/signoff/spu_slice_eco3`) |
+| slice hold, SS / TT / FF | 0 | +18.0 / +10.0 / +3.4 ps | sign-off slack, same run |
+| slice routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, same run |
+| slice IR drop | 1% (slice share) | 1.35% (open) | sign-off ir, same run |
+| slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | 48.9 ps, data slew pass (worst 304 ps against 320) | sign-off clocks and electrical, same run |
+| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 295.6 to 363.1 ps, SRAM pins 314.0 to 370.5 ps, skew 74.9 ps at SS (slice alone) | `checks/clock_report.tcl` on the slice after its Vt swap |
 | hold buffers, SLVT, utilization | under 10%, at most 28% | 7.25%, 14.0%, 57.1% | `checks/cell_shares.tcl`, routed slice |
 | mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants (top on the RTL with the ring-reset stages, bench with the ring reset inside a core reset) |
 | line and branch coverage | 90% | slice 100% / 100%, top 100% / 100% | sign-off coverage, in CI |
@@ -65,13 +65,10 @@ keeps a digest a stage), then runs `signoff run` whole on each level and the own
 
 ## Open
 
-- The design is not signed off. The slice has been routed again by an ECO (`runs/slice_eco.rst`)
-  and has had a whole `signoff run` on the first ECO round, which fails on: fast-corner hold on 62
-  scan inputs (-10.6 ps, the new wires moved hold), IR drop (1.35% against 1%), the rtl comparison
-  (registers that synthesis rebuilt without names), and the two pending rows for clock and data
-  slew, which that run no longer needs. A second ECO round for hold alone is scripted in
-  `flow/flow.mk` and was routing when this state was recorded; `signoff/pending` still lists the
-  hold miss.
+- The design is not signed off. The slice's whole `signoff run` after its second ECO round and a
+  Vt swap of one driver (`runs/slice_eco.rst`) ends OPEN: everything passes but IR drop (1.35%
+  against 1%) and the rtl comparison (registers that synthesis rebuilt without names), both in
+  `signoff/pending`.
 - The top has not been routed. Its placement now has the fill pads, stations in bit order, a
   `ring_clk` trunk, chains that never cross the slice array and clock gates and the strip's tap
   copied into bands (`runs/top_third_route.rst`). After the tree (estimated) setup is -10.7 ps,
