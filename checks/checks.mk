@@ -35,28 +35,35 @@ checks: checks-clock checks-flat checks-shares checks-scan checks-xcheck checks-
 # CLOCK REPORT
 checks-clock:
 	mkdir -p $(CHECKS_OUT)/clock
-	for corner in $(CHECK_CORNERS); do \
+	failed=""; for corner in $(CHECK_CORNERS); do \
 	  CLOCK_LEVEL=spu_slice CLOCK_CORNER=$$corner CLOCK_DB=$(SLICE_FINAL_DB) CLOCK_SPEF=$(SLICE_FINAL_SPEF) \
-	    $(CHECKS_OPENROAD) checks/clock_report.tcl $(call checks_log,$(CHECKS_OUT)/clock/spu_slice_$$corner.log); \
-	done
+	    $(CHECKS_OPENROAD) checks/clock_report.tcl > $(CHECKS_OUT)/clock/spu_slice_$$corner.log 2>&1 || failed="$$failed spu_slice_$$corner"; \
+	  cat $(CHECKS_OUT)/clock/spu_slice_$$corner.log; \
+	done; \
 	CLOCK_LEVEL=spu_top CLOCK_CORNER=SS CLOCK_PORT_TARGET=$(PORT_ARRIVAL_SS) \
 	  CLOCK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CLOCK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
 	  CLOCK_TOP_SPEF=$(TOP_FINAL_SPEF) CLOCK_SLICE_SPEF=$(SLICE_FINAL_SPEF) \
-	  $(CHECKS_STA) checks/clock_report.tcl $(call checks_log,$(CHECKS_OUT)/clock/flat_SS.log)
+	  $(CHECKS_STA) checks/clock_report.tcl > $(CHECKS_OUT)/clock/flat_SS.log 2>&1 || failed="$$failed flat_SS"; \
+	grep -v '^Warning' $(CHECKS_OUT)/clock/flat_SS.log; \
 	CLOCK_LEVEL=spu_top CLOCK_CORNER=FF CLOCK_PORT_TARGET=$(PORT_ARRIVAL_FF) \
 	  CLOCK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CLOCK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
 	  CLOCK_TOP_SPEF=$(TOP_FINAL_SPEF) CLOCK_SLICE_SPEF=$(SLICE_FINAL_SPEF) \
-	  $(CHECKS_STA) checks/clock_report.tcl $(call checks_log,$(CHECKS_OUT)/clock/flat_FF.log)
+	  $(CHECKS_STA) checks/clock_report.tcl > $(CHECKS_OUT)/clock/flat_FF.log 2>&1 || failed="$$failed flat_FF"; \
+	grep -v '^Warning' $(CHECKS_OUT)/clock/flat_FF.log; \
+	if [ -n "$$failed" ]; then echo "checks-clock: failed:$$failed"; exit 1; fi
 
 # FLAT TIMING
 # One session for each mode and corner.
+# Every session runs, and the target fails after them if any of them failed.
 checks-flat:
 	mkdir -p $(CHECKS_OUT)/flat
-	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	failed=""; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
 	    FLAT_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_SLICE_SPEF=$(SLICE_FINAL_SPEF) \
-	    $(CHECKS_STA) checks/flat_timing.tcl $(call checks_log,$(CHECKS_OUT)/flat/$${mode}_$$corner.log); \
-	done; done
+	    $(CHECKS_STA) checks/flat_timing.tcl > $(CHECKS_OUT)/flat/$${mode}_$$corner.log 2>&1 || failed="$$failed $${mode}_$$corner"; \
+	  grep -v '^Warning' $(CHECKS_OUT)/flat/$${mode}_$$corner.log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "checks-flat: failed:$$failed"; exit 1; fi
 
 # CELL SHARES
 checks-shares:

@@ -76,7 +76,7 @@ if {[catch {
     read_spef [required_file $spef_variable]
     if {$level eq "spu_top"} {
       set slice_spef [required_file CLOCK_SLICE_SPEF]
-      foreach instance [get_cells u_slice*] {
+      foreach instance [slice_instances] {
         read_spef -path [get_full_name $instance] $slice_spef
       }
     }
@@ -256,7 +256,7 @@ if {[catch {
     # Slice clock pins, whose spread is part of the skew above. A hierarchical
     # pin has no arrival of its own, so the first cell inside the slice stands for it.
     if {$level eq "spu_top"} {
-      foreach instance [get_cells u_slice*] {
+      foreach instance [slice_instances] {
         set name [get_full_name $instance]
         set first ""
         foreach pin [connected_leaf_pins [get_pins $name/$clock]] {

@@ -28,7 +28,7 @@ if {[catch {
   read_verilog [required_file FLAT_TOP_NETLIST]
   read_verilog [required_file FLAT_SLICE_NETLIST]
   link_design spu_top
-  set slices [get_cells u_slice*]
+  set slices [slice_instances]
   if {[llength $slices] != 8} {
     error "spu_top holds [llength $slices] slice instances, not 8"
   }

@@ -63,3 +63,16 @@ proc connected_leaf_pins {pin_or_net} {
   $iterator finish
   return $pins
 }
+
+# SLICE INSTANCES
+# The top also holds tie cells named after the slice they feed (u_slice0_14), so
+# the instances are picked by their exact names.
+proc slice_instances {} {
+  set slices {}
+  foreach cell [get_cells u_slice*] {
+    if {[regexp {^u_slice[0-7]$} [get_full_name $cell]]} {
+      lappend slices $cell
+    }
+  }
+  return $slices
+}

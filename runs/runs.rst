@@ -47,8 +47,17 @@ placer repair                (overflow                                          
 top run 13, ring    n/a      global route   +3.0           n/a       -9.6       0       n/a  70 hold         ``top_detailed_route.rst``
 reset stages, row            and repair     (+0.4 after                                      buffers
 endpoints                                   repair)
+top run 13, routed  n/a      sign-off       -1,740 (scan   n/a       -42.3      0       0    4.85% hold      ``top_detailed_route.rst``
+                                            ports)                                           buffers
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures
 are sign-off's on the routed slice at SS (hold at FF). The top's are the flow's own after the
 tree, with placement parasitics.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 81bf239, the last change to ``rtl/``. It was made for run 13, whose
+global route showed the slices' ring-reset registers merged by synthesis. Later changes need a
+reason from a report, a review or a failing test.

@@ -51,6 +51,39 @@ lef = "build/flow/spu_slice_abstract/spu_slice.lef"
 gds = "build/flow/spu_slice/results/asap7/spu_slice/eco/6_final.gds"
 lib = { slow = "build/flow/spu_slice_abstract/spu_slice_WC.lib", typical = "build/flow/spu_slice_abstract/spu_slice_TC.lib", fast = "build/flow/spu_slice_abstract/spu_slice_BC.lib" }
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously at the pin and leaves the synchronizer two clk edges after it rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously at the pin and leaves the synchronizer two ring_clk edges after it rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.u_clear_handshake.dst_acknowledge", "u_top_regs.u_clear_handshake.src_request",
+        "u_top_regs.u_status_handshake.dst_acknowledge", "u_top_regs.u_status_handshake.src_request"]
+reason = "request and acknowledge of the clear and status handshakes, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_status_handshake.src_word"]
+to = ["u_top_regs.u_status_handshake.dst_data"]
+reason = "the status word is held while the request is in flight and is taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_clear_handshake.src_word"]
+to = ["u_top_regs.u_clear_handshake.dst_data"]
+reason = "the clear word is held while the request is in flight and is taken when the synchronized request arrives"
+
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # Shift mode keeps each functional budget's share of its clock's period.
 [[timing.port]]
