@@ -99,12 +99,17 @@ LR-1   The top has 35,845 cells (4,589 um2), not the   serious   Strip of 38 um 
        planned 19,000. A 20 um strip would be over               (die 859.68 x 429.84 um). Placement uses    floorplan check in CI (die
        60% full before scan and repair, the adder                only the strip, with the stations placed    2:1, pin sides, channels)
        tree spread into the margins and channels,                in windows and the channels closed to
-       and the top's first global route overflowed               every legalization. Global routing still
-       on 11,342 edges.                                          overflows on 5,621 edges; open.
+       and the top's first global route overflowed               every legalization. Run 13 routes globally
+       on 11,342 edges.                                          with no overflow and in detail with no
+                                                                 violation.
 LR-2   The fill bus ran twice along part of each       serious   Pad registers for the first two slices      ``runs/top_third_route.rst``;
        margin (east to station 1 and back west to                of each branch behind station 0; station    sign-off bench and coverage
        the near slices), at about 90% of the                     1 feeds only the last two. Every slice      on this RTL
        margins' horizontal tracks.                               still sits behind two fill registers.
-                                                                 Global routing still overflows (5,357
-                                                                 edges, at the strip's corners); open.
+                                                                 Run 13 routes with no overflow.
+LR-3   Synthesis merged the slices' eight equal        serious   The ring reset is built from one register   ``runs/top_detailed_route.rst``
+       ring-reset registers into one, whose net ran              for each row and one for each slice, each   (run 13); bench ``ring_reset``
+       from the south margin straight over two                   an instance of ``spu_reset_stage``, which   (a ring reset inside a held
+       slices, where the global router has no track.             synthesis keeps apart. Every node still     core reset)
+                                                                 leaves reset in the same cycle.
 =====  ==============================================  ========  ==========================================  ==============================

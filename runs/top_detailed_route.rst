@@ -175,7 +175,27 @@ scan shift                                 13 slice chains, 106 top chains, full
 reset X-check                              both levels, synthesized and final netlists     pass
 clock-path slew                            the SDC sets no clock-path slew limit           nothing
                                                                                            measured
+clock report, flat, FF                     top port registers 457.1-570.6 ps, mean 478.1   fail
+                                           ps; no agreed fast-corner arrival is given
 =========================================  ==============================================  ========
+
+Flat timing across both levels (``checks/flat_timing.tcl``, both routed netlists, the top's SPEF
+and the slice's SPEF on each of the eight instances by ``-path``, one session a mode and corner):
+
+=============  ==================  ================  ==============================================
+mode, corner   setup               hold              slice port budgets, flat
+=============  ==================  ================  ==============================================
+func, SS       -2,285.8 ps         -70.2 ps          fill over on slice 3 (-102.3 ps) and slice 7
+                                                     (-7.5 ps), reduction over on slice 7 (-97.1 ps)
+func, FF       not timed at FF     -31.0 ps          within
+shift, SS      +1,288.0 ps         -66.1 ps          18 scan groups over, worst slice 6 scan_out[11]
+                                                     (-2,203.1 ps against a budget of 6,000 ps)
+shift, FF      not timed at FF     -34.1 ps          within
+=============  ==================  ================  ==============================================
+
+Flat hold at SS is 28 ps worse than sign-off's on the slice views (-70.2 against -42.3 ps), on
+the same reduction lanes. The budgets of the far slices (3 and 7) are used up by the distance to
+their fill and reduction stations; the scan groups by the badly buffered scan nets above.
 
 The routed slice clock pins arrive 286 to 308 ps after ``clk``, 20 to 45 ps earlier than the
 estimate after the tree, but the slice's own tree adds up to 372 ps and the top's registers were

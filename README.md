@@ -39,7 +39,7 @@ Figures name the run or commit that produced them. Nothing here is signed off ye
 | top setup / hold, SS | 0 | -1,740 / -42.3 ps (open): scan port nets, reduction lanes | sign-off slack, same run |
 | top IR drop | 2% | 3.65% VDD, 6.88% VSS (open) | sign-off ir, same run |
 | insertion, skew across both levels, clk, SS | 600 ps, 100 ps | slice flops 587.7 to 680.0 ps, SRAM pins 606.2 to 686.9 ps, top flops 605.1 to 788.3 ps, skew 183 to 201 ps (open); ring_clk 411.7 to 506.7 ps, skew up to 95 ps | `checks/clock_report.tcl`, flat on run 13 |
-| flat timing, func, SS | 0 | setup -2,285.8 ps, hold -70.2 ps; slice budgets over on fill of slices 3 and 7 and reduction of slice 7 | `checks/flat_timing.tcl` on run 13 |
+| flat timing, both modes, SS and FF | 0 | setup -2,285.8 ps (func SS, scan ports), +1,288.0 ps (shift SS); hold -70.2 / -31.0 ps (func SS / FF), -66.1 / -34.1 ps (shift); slice budgets over on fill of slices 3 and 7, reduction of slice 7 and 18 scan groups (open) | `checks/flat_timing.tcl` on run 13 |
 | hold buffers, SLVT, utilization (top) | under 10%, at most 28% | 4.85%, 22.41%, 82.2% | `checks/cell_shares.tcl`, routed top |
 
 ## Running
