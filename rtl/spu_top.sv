@@ -439,8 +439,13 @@ module spu_top
   logic [SLICES-1:0]       red_valid;
   logic [SLICES-1:0][31:0] red_data;
   logic [SLICES:0]         scan_link;    // chain 0 through every slice
+  logic [TOP_SCAN_CHAINS-1:0] scan_in_gated;
 
-  assign scan_link[0] = scan_in[0];
+  // The slices' scan inputs are held low while scan_en is low, so that in
+  // functional mode no path starts at a scan port. Chains 1 to 9 are the top's
+  // own, stitched by the layout flow, which gates their ports the same way.
+  assign scan_in_gated = scan_in & {TOP_SCAN_CHAINS{scan_en}};
+  assign scan_link[0] = scan_in_gated[0];
 
   spu_slice u_slice0 (
     .clk(clk),
@@ -461,7 +466,7 @@ module spu_top
     .ring_out_data(ring_data[1]),
     .ring_out_valid(ring_valid[1]),
     .scan_en(scan_en),
-    .scan_in({scan_in[21:10], scan_link[0]}),
+    .scan_in({scan_in_gated[21:10], scan_link[0]}),
     .scan_out({scan_out[21:10], scan_link[1]})
   );
 
@@ -484,7 +489,7 @@ module spu_top
     .ring_out_data(ring_data[2]),
     .ring_out_valid(ring_valid[2]),
     .scan_en(scan_en),
-    .scan_in({scan_in[33:22], scan_link[1]}),
+    .scan_in({scan_in_gated[33:22], scan_link[1]}),
     .scan_out({scan_out[33:22], scan_link[2]})
   );
 
@@ -507,7 +512,7 @@ module spu_top
     .ring_out_data(ring_data[3]),
     .ring_out_valid(ring_valid[3]),
     .scan_en(scan_en),
-    .scan_in({scan_in[45:34], scan_link[2]}),
+    .scan_in({scan_in_gated[45:34], scan_link[2]}),
     .scan_out({scan_out[45:34], scan_link[3]})
   );
 
@@ -530,7 +535,7 @@ module spu_top
     .ring_out_data(ring_data[4]),
     .ring_out_valid(ring_valid[4]),
     .scan_en(scan_en),
-    .scan_in({scan_in[57:46], scan_link[3]}),
+    .scan_in({scan_in_gated[57:46], scan_link[3]}),
     .scan_out({scan_out[57:46], scan_link[4]})
   );
 
@@ -553,7 +558,7 @@ module spu_top
     .ring_out_data(ring_data[5]),
     .ring_out_valid(ring_valid[5]),
     .scan_en(scan_en),
-    .scan_in({scan_in[69:58], scan_link[4]}),
+    .scan_in({scan_in_gated[69:58], scan_link[4]}),
     .scan_out({scan_out[69:58], scan_link[5]})
   );
 
@@ -576,7 +581,7 @@ module spu_top
     .ring_out_data(ring_data[6]),
     .ring_out_valid(ring_valid[6]),
     .scan_en(scan_en),
-    .scan_in({scan_in[81:70], scan_link[5]}),
+    .scan_in({scan_in_gated[81:70], scan_link[5]}),
     .scan_out({scan_out[81:70], scan_link[6]})
   );
 
@@ -599,7 +604,7 @@ module spu_top
     .ring_out_data(ring_data[7]),
     .ring_out_valid(ring_valid[7]),
     .scan_en(scan_en),
-    .scan_in({scan_in[93:82], scan_link[6]}),
+    .scan_in({scan_in_gated[93:82], scan_link[6]}),
     .scan_out({scan_out[93:82], scan_link[7]})
   );
 
@@ -622,7 +627,7 @@ module spu_top
     .ring_out_data(ring_data[8]),
     .ring_out_valid(ring_valid[8]),
     .scan_en(scan_en),
-    .scan_in({scan_in[105:94], scan_link[7]}),
+    .scan_in({scan_in_gated[105:94], scan_link[7]}),
     .scan_out({scan_out[105:94], scan_link[8]})
   );
 

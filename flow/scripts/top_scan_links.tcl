@@ -6,7 +6,9 @@
 # link is therefore rebuilt here along the margin of its row and the strip, with a
 # repeater every 100 um. Every port is gated with scan_en beside its pad buffer, so
 # that in functional mode, where scan_en is held low, no path runs through a scan
-# port and no timing exception is needed for one.
+# port and no timing exception is needed for one. The RTL gates the scan inputs
+# of the slices itself: those gates are moved beside their ports and take the
+# enable buffers here; the other ports get gates of this script's own.
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are declared global.
 global block units rows rows_at occupancy track strip_track array_west array_south array_north
@@ -307,6 +309,66 @@ proc lay_repeaters {net points name} {
   return [list $net $index]
 }
 
+# The net of scan_en, or a net behind buffers from it.
+proc from_enable {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# An AND gate of the RTL at a scan input: the load whose other input comes from
+# scan_en. Returns that other input pin, or nothing.
+proc rtl_gate_enable {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK" || ![string match AND2x* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  foreach other [$inst getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal]} continue
+    if {[from_enable [$other getNet]]} {
+      return $other
+    }
+  }
+  return {}
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "top_scan_links: [$inst getName] has no output"
+}
+
+# Buffers of the scan_en tree left without a load once the gates take their
+# enable from the buffers here.
+proc sweep_enable_tree {net} {
+  set removed 0
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} continue
+    set output [[$inst findITerm Y] getNet]
+    incr removed [sweep_enable_tree $output]
+    if {[llength [input_loads $output]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # ENABLE
 # The gates take scan_en from buffers of their own beside the ports.
 set enable_port [$block findBTerm scan_en]
@@ -322,6 +384,7 @@ set gate_pins {}
 
 # LINKS
 set links 0
+set rtl_gates 0
 set repeaters 0
 set stripped 0
 set slice_insts {}
@@ -341,10 +404,30 @@ foreach bterm [$block getBTerms] {
       error "top_scan_links: $name reaches [llength $ends] loads, not one"
     }
     set end [lindex $ends 0]
+    set enable_pin [rtl_gate_enable $end]
     $end disconnect
     lassign [new_cell $port_master scan_in_${chain}_buffer {*}$port_point [$bterm getNet]] buffer net
-    lassign [new_cell $gate_master scan_in_${chain}_gate {*}$port_point $net] gate net
-    lappend gate_pins [list [$gate findITerm B] [lindex $port_point 0]]
+    if {$enable_pin ne ""} {
+      # the RTL's gate: beside the port, then the link from its output
+      set gate [$end getInst]
+      $end connect $net
+      $gate swapMaster $gate_master
+      place_near $gate {*}$port_point
+      $enable_pin disconnect
+      lappend gate_pins [list $enable_pin [lindex $port_point 0]]
+      set net [[output_iterm $gate] getNet]
+      lassign [strip_buffers $net] ends more
+      if {[llength $ends] != 1} {
+        error "top_scan_links: the gate of $name reaches [llength $ends] loads, not one"
+      }
+      set end [lindex $ends 0]
+      $end disconnect
+      incr removed $more
+      incr rtl_gates
+    } else {
+      lassign [new_cell $gate_master scan_in_${chain}_gate {*}$port_point $net] gate net
+      lappend gate_pins [list [$gate findITerm B] [lindex $port_point 0]]
+    }
     lassign [lay_repeaters $net [link_route $port_point [iterm_xy $end]] scan_in_${chain}] net count
     $end connect $net
   } else {
@@ -405,6 +488,7 @@ for {set first 0} {$first < [llength $gate_pins]} {incr first $group_size} {
   incr groups
 }
 
-puts "top_scan_links: $links links rebuilt, $stripped buffers taken out, $repeaters repeaters, [llength $gate_pins] port gates on $groups enable buffers"
+set swept [sweep_enable_tree [$enable_port getNet]]
+puts "top_scan_links: $links links rebuilt, $stripped buffers taken out, $repeaters repeaters, [llength $gate_pins] port gates ($rtl_gates of the RTL) on $groups enable buffers, $swept unloaded enable buffers taken out"
 detailed_placement
 check_placement
