@@ -18,6 +18,10 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# Stages that drive one buffer along about 100 um take BUFx12f: in run 14, at
+# SS, BUFx24 took 26 to 32 ps on such a load and BUFx12f 17.5 ps. Stages that
+# drive two or three branches or the slice pins keep BUFx24.
+set light_master $tap_master
 
 set occupied {}
 foreach inst [$block getInsts] {
@@ -128,12 +132,12 @@ set centre_x [expr {($west_x + $east_x) / 2}]
 set root_y [expr {$array_south + 1.0}]
 
 # TRUNK
-set net [clock_buffer clock_root $trunk_master $centre_x $root_y $clk_net FIRM]
-set net [clock_buffer clock_column $trunk_master $centre_x [expr {($root_y + $row_y) / 2}] $net FIRM]
+set net [clock_buffer clock_root $light_master $centre_x $root_y $clk_net FIRM]
+set net [clock_buffer clock_column $light_master $centre_x [expr {($root_y + $row_y) / 2}] $net FIRM]
 set centre_net [clock_buffer clock_centre $trunk_master $centre_x $row_y $net FIRM]
-set net [clock_buffer clock_west $trunk_master [expr {($centre_x + $west_x) / 2}] $row_y $centre_net FIRM]
+set net [clock_buffer clock_west $light_master [expr {($centre_x + $west_x) / 2}] $row_y $centre_net FIRM]
 set west_net [clock_buffer clock_quarter_west $trunk_master $west_x $row_y $net FIRM]
-set net [clock_buffer clock_east $trunk_master [expr {($centre_x + $east_x) / 2}] $row_y $centre_net FIRM]
+set net [clock_buffer clock_east $light_master [expr {($centre_x + $east_x) / 2}] $row_y $centre_net FIRM]
 set east_net [clock_buffer clock_quarter_east $trunk_master $east_x $row_y $net FIRM]
 for {set column 0} {$column < 4} {incr column} {
   lassign [lindex $leaves $column] x y
@@ -166,12 +170,12 @@ foreach iterm [$ring_net getITerms] {
   $iterm disconnect
 }
 set ring_offset 2.0
-set net [clock_buffer ring_clock_root $trunk_master [expr {$centre_x + $ring_offset}] $root_y $ring_net FIRM]
-set net [clock_buffer ring_clock_column $trunk_master [expr {$centre_x + $ring_offset}] [expr {($root_y + $row_y) / 2}] $net FIRM]
+set net [clock_buffer ring_clock_root $light_master [expr {$centre_x + $ring_offset}] $root_y $ring_net FIRM]
+set net [clock_buffer ring_clock_column $light_master [expr {$centre_x + $ring_offset}] [expr {($root_y + $row_y) / 2}] $net FIRM]
 set ring_centre_net [clock_buffer ring_clock_centre $trunk_master [expr {$centre_x + $ring_offset}] $row_y $net FIRM]
-set net [clock_buffer ring_clock_west $trunk_master [expr {($centre_x + $west_x) / 2}] $row_y $ring_centre_net FIRM]
+set net [clock_buffer ring_clock_west $light_master [expr {($centre_x + $west_x) / 2}] $row_y $ring_centre_net FIRM]
 set ring_west_net [clock_buffer ring_clock_quarter_west $trunk_master $west_x $row_y $net FIRM]
-set net [clock_buffer ring_clock_east $trunk_master [expr {($centre_x + $east_x) / 2}] $row_y $ring_centre_net FIRM]
+set net [clock_buffer ring_clock_east $light_master [expr {($centre_x + $east_x) / 2}] $row_y $ring_centre_net FIRM]
 set ring_east_net [clock_buffer ring_clock_quarter_east $trunk_master $east_x $row_y $net FIRM]
 for {set column 0} {$column < 4} {incr column} {
   lassign [pin_xy [dict get $ring_slice_pins u_slice$column]] south_x south_y
@@ -216,11 +220,22 @@ foreach iterm $register_pins {
     error "pre_cts_top: register [[$iterm getInst] getName] lies beside a slice"
   }
 }
-set feed [clock_buffer clock_register_feed $tap_master [expr {$west_x + 3.0}] $row_y $west_net FIRM]
+# The feed to the strip runs about 210 um along the row channel. Driven by a
+# BUFx12f at the quarter, with the repair's buffers along it, it took 127 ps to
+# reach the strip's taps in run 16; a BUFx24 at each end of the first half now
+# carries it.
+set feed [clock_buffer clock_register_feed $trunk_master [expr {$west_x + 3.0}] $row_y $west_net FIRM]
+set feed [clock_buffer clock_register_relay $trunk_master [expr {($west_x + $strip_east) / 2}] $row_y $feed FIRM]
 set taps(strip) [clock_buffer clock_strip $tap_master [expr {$strip_east - 4.0}] $row_y $feed PLACED]
 set gates [clock_buffer clock_gates $tap_master [expr {$strip_east - 4.0}] [expr {$row_y + 1.0}] $feed PLACED]
+# The south taps hang on a feed of their own beside the root, so that the root's
+# net stays short. In run 14 the root drove them along the margin directly, and
+# the tree builder's repair of that long net put a buffer (17.5 ps at SS) ahead
+# of the trunk's second stage.
+set south_feed [clock_buffer clock_south_feed $trunk_master [expr {$centre_x + 4.0}] $root_y \
+  [[[$block findInst clock_root] findITerm Y] getNet] FIRM]
 set taps(south) [clock_buffer clock_south $tap_master [expr {$centre_x + 6.0}] [expr {$core_south + 4.0}] \
-  [[[$block findInst clock_root] findITerm Y] getNet] PLACED]
+  $south_feed PLACED]
 set net [clock_buffer clock_north_feed $trunk_master $centre_x [expr {($row_y + $array_north) / 2}] $centre_net FIRM]
 set taps(north) [clock_buffer clock_north $tap_master [expr {$centre_x + 6.0}] [expr {$core_north - 4.0}] $net PLACED]
 
@@ -235,7 +250,7 @@ foreach pad {pad0 pad1 pad4 pad5} {
   }
   set pad_x [expr {$sum / max(1, [llength [dict get $groups $pad]])}]
   if {$pad in {pad0 pad1}} {
-    set source [[[$block findInst clock_root] findITerm Y] getNet]
+    set source $south_feed
     set pad_y [expr {$core_south + 4.0}]
   } else {
     set source $net
