@@ -87,9 +87,13 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_top.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list BUFx12f_ASAP7_75t_SL -sink_clustering_size 20 -sink_clustering_max_diameter 50
-# Detailed routing took 30 to 45 ps of hold from the global route's estimate on
-# the reduction lanes and the strip's shift paths, so repair keeps 20 ps in hand.
-export HOLD_SLACK_MARGIN = 20
+# Run 14 repaired hold with 20 ps in hand and passed sign-off's hold by 4.3 ps,
+# but its hold buffers took 11.5% of the cell area against a limit under 10%.
+# Repair now keeps 10 ps, and the ECO on the routed top (top_eco.tcl) repairs
+# what the extraction of the routed top still shows, as it does for setup and
+# slew. Margins of 30 ps on setup and 20% on slew and capacitance here (run 16)
+# left 2,028 overflowing edges at global route, against none in run 14.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt_top.tcl
