@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 CHECKS_OUT = build/checks
 CHECKS_SLICE = build/flow/spu_slice/results/asap7/spu_slice/eco
-CHECKS_TOP = build/flow/spu_top/results/asap7/spu_top/base
+# The routed top after its ECO (flow/scripts/top_eco.tcl).
+CHECKS_TOP = build/flow/spu_top/results/asap7/spu_top/eco
 CHECKS_OPENROAD = openroad -exit -no_init -threads 3
 CHECKS_STA = sta -no_init -no_splash -exit -threads 3
 CHECKS_PYTHON ?= $(PYTHON_EXE)
@@ -14,7 +15,7 @@ SLICE_SCAN_DB ?= $(SLICE_FINAL_DB)
 TOP_FINAL_DB ?= $(CHECKS_TOP)/6_final.odb
 TOP_FINAL_NETLIST ?= $(CHECKS_TOP)/6_final.v
 TOP_FINAL_SPEF ?= $(CHECKS_TOP)/6_final.spef
-TOP_SYNTH_NETLIST ?= $(CHECKS_TOP)/1_2_yosys.v
+TOP_SYNTH_NETLIST ?= build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v
 
 # Agreed mean clock arrival at the top's port registers, in ps. The fast
 # corner's figure is the mean that the first routed tree gave (top run 13).

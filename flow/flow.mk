@@ -65,7 +65,7 @@ flow-routed-images:
 	IMAGE_DB=6_final.odb IMAGE_SDC=6_final.sdc IMAGE_PNG=$(CURDIR)/$(SLICE_WORK)/spu_slice_routed.png \
 	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
 	IMAGE_DB=6_final.odb IMAGE_SDC=6_final.sdc IMAGE_PNG=$(CURDIR)/$(TOP_WORK)/spu_top_routed.png \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
+	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
 
 # The floorplan check must fail on a database that is not one, and on a placed
 # slice with one macro turned away from the datapath and one chain cut. The flow's
@@ -135,7 +135,7 @@ SLICE_DO = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
 TOP_DO = $(TOP_FLOW) SKIP_REPORT_METRICS=1
 RTL_FILES = rtl/*.sv
 
-.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco
+.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco flow-top-eco
 
 build-slice:
 	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) flow/spu_slice/config.mk constraints/spu_slice.sdc \
@@ -228,6 +228,24 @@ build-top: build-slice-views
 	  --outputs $(TOP_RESULTS)/5_route.odb -- $(TOP_DO) do-route
 	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/6_final.gds \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_DO) do-finish do-gds
+	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	  flow/scripts/top_eco.tcl constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib $(SLICE_ECO_RESULTS)/6_final.gds \
+	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco
+
+# ECO on the routed top for slew, capacitance, setup and hold, read with the
+# flow's own extraction at every corner (flow/scripts/top_eco.tcl). Only the
+# nets that the edits touched, and those of their neighbours, are routed again
+# (variant eco, which sign-off and the project's checks read).
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco
+flow-top-eco:
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco $(TOP_WORK)/logs/asap7/spu_top/eco
+	ECO_INPUT_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco \
+	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco/6_0_eco.log 2>&1
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_DO) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-top-synth-fresh:
 	$(TOP_DO) clean_synth

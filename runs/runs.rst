@@ -55,6 +55,14 @@ gates, grid                                                          after      
                                                                      repair)
 top run 14, routed  n/a      sign-off       -62.8 (port    -2,360    met        0       0    11.53% hold     ``top_scan_links.rst``
                                             budgets)                                         buffers
+top run 16, RTL     n/a      global route   n/a            n/a       n/a        2,028   n/a  stopped         ``top_trunk_eco.rst``
+scan gates, trunk,           (failed)                                                        (GRT-0116)
+repair margins
+top run 18, hold    n/a      global route   +0.12 (after   n/a       +10.0      0       n/a  5.49% hold      ``top_trunk_eco.rst``
+margin 10 ps                 and repair     repair)                                          buffers
+ECO on run 14       n/a      ECO repairs    +25.0          n/a       +6.25 FF   0       n/a  670 cells       ``top_trunk_eco.rst``
+                             (flow's                                                         changed
+                             extraction)
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures
@@ -64,6 +72,12 @@ tree, with placement parasitics.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 81bf239, the last change to ``rtl/``. It was made for run 13, whose
-global route showed the slices' ring-reset registers merged by synthesis. Later changes need a
-reason from a report, a review or a failing test.
+The RTL is frozen at commit 81bf239. Its last change before the freeze was made for run 13,
+whose global route showed the slices' ring-reset registers merged by synthesis. Later changes
+need a reason from a report, a review or a failing test. Since the freeze:
+
+- 4b2dc2e: the slice's assertions wait for the first reset (simulation only; the top's gatesim
+  from random starts), and the sequencer's arrays are packed and the FP units register no bit
+  twice (the slice's rtl comparison, 528 registers unproved).
+- 8108bc3: the top gates the slices' scan inputs with ``scan_en`` (run 14's equiv and rtl
+  checks, 97 slice ``scan_in`` pins different from the RTL).

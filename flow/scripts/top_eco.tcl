@@ -1,0 +1,276 @@
+# ECO ON THE ROUTED TOP
+# Repairs slew, capacitance, setup and hold on the routed top against the flow's
+# own extraction of it, at every corner, and routes the top again. Run 14 met
+# setup and slew at global route and missed both in sign-off's extraction: setup
+# by 62.8 ps on input port paths, slew on 295 pins (267 of them outputs of fill
+# stations 1). The flow's extraction of run 14 read -58.9 ps and 297 pins.
+#
+# Environment: ECO_INPUT_DB, ECO_SPEF (one file, read for every corner), ECO_SDC,
+# ECO_SLICE_LIBS (folder of spu_slice_WC/TC/BC.lib), ECO_OUTPUT_DB,
+# ECO_OUTPUT_SDC, ECO_REPORT_DIR; optional ECO_SETUP_MARGIN_PS (default 25),
+# ECO_HOLD_MARGIN_PS (default 6), ECO_SLEW_MARGIN (percent, default 15) and
+# ECO_LEAF_SLEW_PS (default 55).
+
+# LIBRARIES
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corners {SS TT FF}
+set slice_view {SS WC TT TC FF BC}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach vt {RVT LVT SLVT} {
+    foreach file {AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz
+                  SEQ_@_nldm_220123.lib SIMPLE_@_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list @ ${vt}_$corner] $file]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  read_liberty -corner $corner $::env(ECO_SLICE_LIBS)/spu_slice_[dict get $slice_view $corner].lib
+}
+
+# DESIGN AND CONSTRAINTS
+read_db $::env(ECO_INPUT_DB)
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}]
+
+proc read_parasitics {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+read_parasitics
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc env_or {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set setup_margin [env_or ECO_SETUP_MARGIN_PS 25.0]
+set hold_margin [env_or ECO_HOLD_MARGIN_PS 6.0]
+set slew_margin [env_or ECO_SLEW_MARGIN 15]
+set leaf_limit [env_or ECO_LEAF_SLEW_PS 55.0]
+
+# FIGURES
+set typical [sta::find_scene TT]
+proc clock_pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  expr {max([$vertex slew_scenes_string rise $::typical max 0 4], [$vertex slew_scenes_string fall $::typical max 0 4])}
+}
+
+proc report_figures {stage} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts [format "top_eco: %s %s setup %.2f ps, hold %.2f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  set worst 0
+  set worst_pin ""
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [clock_pin_slew $pin]
+    if {$slew > 60.0} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "top_eco: %s clock pin slew at TT %.2f ps (%s), %d pins over 60 ps" $stage $worst $worst_pin $over]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  puts [format "top_eco: %s %d slew or capacitance violations" $stage [regexp -all {\(VIOLATED\)} $report]]
+}
+report_figures before
+
+# FILLERS OUT
+remove_fillers
+
+# every placed instance as it stands, to find what the edits moved or resized
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# CLOCK LEAVES
+# A leaf net whose clock pins see more than the limit at TT gets a second driver of
+# the same size, which takes the half of its sinks that lie farthest from the first.
+proc far_half {net driver} {
+  set box [$driver getBBox]
+  set home_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set home_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set far_x $home_x
+  set far_y $home_y
+  set reach -1
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set distance [expr {abs($x - $home_x) + abs($y - $home_y)}]
+    if {$distance > $reach} {
+      set reach $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set half [expr {max(1, [llength $sinks] / 2)}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set ranked {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      lappend ranked [list [expr {abs($x - $far_x) + abs($y - $far_y) - abs($x - $home_x) - abs($y - $home_y)}] $sink]
+    }
+    set moved [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$half - 1}]] { lindex $entry 1 }]
+    set far_x [expr {round([tcl::mathop::+ {*}[lmap sink $moved { lindex $sink 1 }]] / double($half))}]
+    set far_y [expr {round([tcl::mathop::+ {*}[lmap sink $moved { lindex $sink 2 }]] / double($half))}]
+  }
+  return [list [lmap sink $moved { lindex $sink 0 }] $far_x $far_y]
+}
+
+proc split_leaf {driver index} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  lassign [far_half $net $driver] moved far_x far_y
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_topeco_$index]
+  set clone_net [odb::dbNet_create $block clknet_topeco_$index]
+  $clone_net setSigType CLOCK
+  set source [[$driver findITerm A] getNet]
+  [$clone findITerm A] connect $source
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation $far_x $far_y
+  $clone setPlacementStatus PLACED
+  return [list $source $net $clone_net]
+}
+
+set leaf_slew {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set slew [clock_pin_slew $pin]
+  if {$slew > $leaf_limit && (![dict exists $leaf_slew $net] || [dict get $leaf_slew $net] < $slew)} {
+    dict set leaf_slew $net $slew
+  }
+}
+set split_nets {}
+set index 0
+dict for {net slew} $leaf_slew {
+  while {[$block findInst clkbuf_topeco_$index] ne "NULL" || [$block findNet clknet_topeco_$index] ne "NULL"} {
+    incr index
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    puts "top_eco: clock net [$net getName] is driven by [[$driver getMaster] getName], not split"
+    continue
+  }
+  puts [format "top_eco: splitting %s (%s, %d sinks), %.1f ps at TT" [$net getName] \
+    [[$driver getMaster] getName] [expr {[llength [$net getITerms]] - 1}] $slew]
+  lappend split_nets {*}[split_leaf $driver $index]
+  incr index
+}
+
+# PARASITICS OF CHANGED NETS
+# Split nets get placement estimates; every other net keeps its extraction. The
+# estimate runs once for the whole design to set the estimator up, and the
+# extraction is read over it again. Later edits are estimated by the resizer.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_parasitics
+foreach net [lsort -unique $split_nets] {
+  est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+}
+report_figures split
+
+# SLEW AND CAPACITANCE
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+report_figures repaired
+
+# SETUP, THEN HOLD
+repair_timing -setup -setup_margin $setup_margin -verbose
+report_figures setup
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_figures hold
+
+# LEGALIZE
+# Only new and resized cells may move, so every other placed cell is locked for the
+# placer and released after it. The top's cells keep to the strip and margins,
+# which the slices' halos and blockages already bound.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# The whole top is routed again from a fresh global route on the repaired
+# placement, as the first route was. Two partial ways failed on run 14: inside
+# the global router's incremental mode, setup repair stopped on GRT-0703 while
+# it updated a net's parasitics from the global route; and with the repairs done
+# first and only the changed nets and their neighbours routed again, three hold
+# chains in the strip kept old wire pieces that reached none of their new pins
+# (DRT-0206). The layers and adjustments are those of pre_grt_top.tcl.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "top_eco: $moved cells new, moved or resized; $destroyed wires taken out"
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+pin_access
+# On run 14 a fresh global route with ten congestion iterations ended with 982
+# overflowing M6 edges along the margins (the first route had none after its
+# incremental repairs). It gets more iterations here, and what overflow is left
+# goes on to the detailed router, whose violations stop this script below.
+global_route -congestion_iterations 50 -congestion_report_file $::env(ECO_REPORT_DIR)/congestion_eco.rpt \
+  -allow_congestion -verbose
+detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# RESULT
+write_db $::env(ECO_OUTPUT_DB)
+write_sdc -no_timestamp $::env(ECO_OUTPUT_SDC)
+
+set violations [drt::detailed_route_num_drvs]
+puts "top_eco: $violations routing violations"
+if {$violations > 0} {
+  error "top_eco: detailed routing left $violations violations"
+}

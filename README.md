@@ -33,10 +33,10 @@ Figures name the run or commit that produced them. Nothing here is signed off ye
 | mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants, run 14's sign-off (`build/signoff/spu_top_r14`); slice from the bench's own run in the working tree |
 | line and branch coverage | 90% | slice 100% / 100%, top 100% / 100% | sign-off coverage, in CI |
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, routed slice and run 14 |
-| top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins (1,224 repeaters, no hop over 111 um), slice clock pins 330 to 335 ps, top registers wanted at 686 ps, setup -0.1 ps, hold -37.2 ps (estimated after the tree) | run 14, `runs/top_scan_links.rst` |
-| top global route | no overflow | 0 edges over; after its repair setup +0.3 ps, hold +20.0 ps (estimated, 20 ps margin) | run 14, `runs/top_scan_links.rst` |
+| top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins (1,224 repeaters, no hop over 111 um, 97 of the 212 port gates the RTL's), slice clock pins 290 to 294 ps (330 to 335 in run 14), top registers wanted at 626 ps (686), setup -0.8 ps, hold +9.7 ps (estimated after the tree) | run 18 (tree as run 17), `runs/top_trunk_eco.rst` |
+| top global route | no overflow | 0 edges over; after its repair setup +0.1 ps, hold +10.0 ps (estimated, 10 ps margin); hold buffers 5.49% of cell area there | run 18, `runs/top_trunk_eco.rst` |
 | top routing, DRC, LVS | clean | 0 router violations; drc (740 windows drawn), lvs and routing pass | run 14 and its sign-off (`build/signoff/spu_top_r14`) |
-| top setup / hold, SS | 0 | -62.8 ps (open: input port paths of `jac_tlast` and `sp_tready`) / +4.3 ps, hold met at SS, TT and FF and in shift mode | sign-off slack, run 14 |
+| top setup / hold, SS | 0 | -62.8 ps (open: input port paths of `jac_tlast` and `sp_tready`) / +4.3 ps, hold met at SS, TT and FF and in shift mode; the ECO stage's repairs on run 14's database, in the flow's own extraction: setup +25.0 ps, hold +9.7 / +12.1 / +6.3 ps (SS / TT / FF), no slew or capacitance miss | sign-off slack, run 14; `flow/scripts/top_eco.tcl` on run 14 (`runs/top_trunk_eco.rst`) |
 | top IR drop | 2% | 1.22% VDD, 1.18% VSS (pass; 3.65% and 6.88% on run 13) | sign-off ir, run 14 |
 | insertion, skew across both levels, clk, SS | 600 ps, 100 ps | slice flops 573.4 to 680.4 ps, SRAM pins 591.9 to 687.2 ps, top flops 630.3 to 764.1 ps, skew 152 to 191 ps (open); ring_clk 267 to 542 ps, skew up to 129 ps (open) | `checks/clock_report.tcl`, flat on run 14 |
 | flat timing, both modes, SS and FF | 0 | setup -261.0 ps (func SS, fill station 1 into slice 3), +4,003.7 ps (shift SS); hold -6.3 / -12.5 ps (func SS / FF), -37.3 / -28.3 ps (shift SS / FF); slice budgets over on the fill of slices 3 and 7 and the reduction of slice 7 (open) | `checks/flat_timing.tcl` on run 14 (`build/checks14/flat`) |
@@ -74,6 +74,10 @@ followed, each with its report:
   array read ports and merged the FP units' duplicate registers). On a synthesized slice the
   comparison now passes. The routed slice and run 14 of the top predate this change; the next
   `make signoff` rebuilds both from it.
+- The top gates the slices' scan inputs with `scan_en` (commit 8108bc3), since run 14 gated them
+  in the layout only and its equiv and rtl checks found the 97 slice `scan_in` pins different
+  from the RTL. The layout flow now moves these gates beside their ports instead of adding its
+  own. Bench, coverage and the mutant score are unchanged.
 
 ## Limits of the design
 
@@ -86,26 +90,35 @@ followed, each with its report:
 ## Open
 
 - The design is not signed off. The routed slice in `runs/` ends OPEN (IR drop 1.35% against 1%,
-  and the rtl comparison), and both causes are fixed in the committed flow and RTL but not yet laid
-  out: a slice rebuild takes about six hours (three full detailed routes, `runs/slice_eco.rst`).
+  and the rtl comparison), and both causes are fixed in the committed flow and RTL. The slice
+  rebuild from them was routed with 0 violations on a clean checkout of commit 4750388 (its
+  `make build-slice-views`), and its two ECO rounds and views were still running when this was
+  written; no sign-off has read it yet.
 - The top's run 14 (`runs/top_scan_links.rst`, `build/signoff/spu_top_r14`) passes IR drop, hold
   in both modes, output setup, lvs, routing, gatesim and crossings, and fails on setup (-62.8 ps,
   the input port paths of `jac_tlast` and `sp_tready`), slew and capacitance at the outputs of the
   two far fill stations, port-register skew (one register 1.2 ps over), clock-pin slew at TT on one
-  margin leaf, and equiv and rtl: run 14 gates the slices' `scan_in` pins with `scan_en`, which the
-  RTL does not. Each has its row in `signoff/pending`. The RTL should gate them too, and a setup
-  and slew ECO on the routed top is the next step.
-- The hold margin of 20 ps at global route met sign-off's hold but took the top's hold buffers
-  to 11.53% of cell area, over the 10% limit.
+  margin leaf, and equiv and rtl. Each has its row in `signoff/pending`. Since then:
+  - The RTL gates the slices' `scan_in` with `scan_en` (equiv and rtl), and the layout flow moves
+    those gates to the ports.
+  - `make signoff` runs an ECO stage on the routed top (`flow/scripts/top_eco.tcl`) for slew,
+    capacitance, clock-leaf slew, setup and hold, which sign-off and the own checks now read. Its
+    repairs on run 14's database met every one of these in the flow's own extraction, which read
+    run 14 within 4 ps of sign-off. Two partial ways of routing failed (`runs/top_trunk_eco.rst`);
+    the full reroute that it now does routed run 14's repaired database with 0 violations.
+  - The hold margin at global route is 10 ps: run 18 had 5.49% of its cell area in hold buffers
+    there, against 11.53% in run 14 at sign-off.
+  No top has been routed and signed off with these changes.
 - Insertion delay is over 600 ps across both levels at every slice instance (up to 687 ps at the
-  SRAM pins) and at the top's registers (up to 764 ps), with skew up to 191 ps. The trunk reaches
-  the slice pins at 273 to 309 ps; the routed slice's own tree adds up to 379 ps. The committed
-  slice tree (SLVT, SRAM pins on branches of their own) read 279 to 326 ps at the flops and 285 to
-  294 ps at the SRAM pins at the tree stage, not yet routed; the top's trunk and its registers'
-  target have not changed.
+  SRAM pins in run 14) and at the top's registers (up to 764 ps), with skew up to 191 ps. The
+  trunk now reaches the slice pins at 290 to 294 ps at the tree stage (330 to 335 ps in run 14;
+  273 to 309 ps at sign-off), and the top's registers are wanted at 626 ps, set by the clock
+  gates' branch in the strip. The committed slice tree read 279 to 326 ps at the flops and 285
+  to 294 ps at the SRAM pins at the tree stage. Both levels still need about 50 ps off: the
+  trunk's wire on higher layers, or the strip gates fed ahead of the other branches.
 - The top's mutant score is 24 of 30 against 26 (`signoff/pending`); the survivors change nothing
   that a port can show.
-- `make signoff` has not yet been run end to end from a clean checkout; this session's top run was
-  driven stage by stage from the flow's own targets.
-- The own checks in `checks/` were each seen to fail on a bad input (`make checks-bad`, which now
-  also plants a scan-port gate that is not driven by `scan_en`).
+- `make signoff` has not yet been run end to end from a clean checkout. The run on a clean clone
+  keeps its stage stamps, and its slice stages up to the first route's GDS are done.
+- The own checks in `checks/` were each seen to fail on a bad input (`make checks-bad`, which also
+  plants a scan-port gate that is not driven by `scan_en`).
