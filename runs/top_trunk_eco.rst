@@ -113,3 +113,38 @@ threads (peak 25.4 GB) and ended with 0 violations::
     top_eco: 670 cells new, moved or resized; 56290 wires taken out
     [INFO DRT-0199]   Number of violations = 0.
     top_eco: 0 routing violations
+
+Sign-off on the result (``signoff run --only parasitics,slack,clocks,electrical,routing,placement,antenna``,
+``build/signoff/spu_top_r14eco``), against run 14's own:
+
+==============================================  ======================  ======================
+figure                                          run 14                  run 14 after the ECO
+==============================================  ======================  ======================
+setup, func SS                                  -62.8 ps (170)          -28.0 ps (60 endpoints,
+                                                                        ``jac_tdata`` inputs)
+hold, func FF                                   met (+4.3 ps at SS)     -24.6 ps (376 endpoints,
+                                                                        reduction lanes)
+slew, pins over at SS                           295 (worst 0.538 ns)    88 (worst 0.495 ns)
+capacitance, pins over                          3 (worst 98.6 fF)       1 (95.1 fF)
+clock-pin slew at TT                            76.2 ps, 19 pins        met
+port-register skew, FF                          62.4 ps, 1 register     54.3 ps, 1 register
+routing, placement                              pass                    pass
+==============================================  ======================  ======================
+
+Two causes, read from the reports and the database:
+
+- Hold. Routing the whole top again moved hold at FF by up to 31 ps from the repaired estimate,
+  on the same reduction lanes where run 13's first detailed route had taken 30 to 45 ps. With
+  35 ps in hand, a run of the ECO's repairs alone (no routing) ended at hold +17.2 ps at FF and
+  setup +1.4 ps at SS, since hold buffers went onto the input port paths whose setup binds; the
+  ECO now keeps 20 ps.
+- Slew. The remaining misses are the same long nets from fill stations 1 to the last two slices
+  of their row, still driven by their INVx2 and INVx3 (``u_fill_station_north1/_404_`` drives
+  88 fF of wire). repair_design had judged them by its placement estimate and left them. The ECO
+  now buffers every net that misses the limit in the extraction half way from its driver to its
+  far loads, before repair_design runs: 285 nets on run 14's database, after which the flow's
+  view showed no slew or capacitance miss.
+
+Neither change has been routed and signed off yet. Routing only the nets that the ECO changes
+would keep the other nets' wires, and with them the hold that the repair saw; the DRT-0206 stop
+of the second try above is what stands in its way.

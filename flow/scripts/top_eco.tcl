@@ -8,7 +8,7 @@
 # Environment: ECO_INPUT_DB, ECO_SPEF (one file, read for every corner), ECO_SDC,
 # ECO_SLICE_LIBS (folder of spu_slice_WC/TC/BC.lib), ECO_OUTPUT_DB,
 # ECO_OUTPUT_SDC, ECO_REPORT_DIR; optional ECO_SETUP_MARGIN_PS (default 25),
-# ECO_HOLD_MARGIN_PS (default 6), ECO_SLEW_MARGIN (percent, default 15) and
+# ECO_HOLD_MARGIN_PS (default 20), ECO_SLEW_MARGIN (percent, default 15) and
 # ECO_LEAF_SLEW_PS (default 55).
 
 # LIBRARIES
@@ -49,7 +49,12 @@ proc env_or {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 set setup_margin [env_or ECO_SETUP_MARGIN_PS 25.0]
-set hold_margin [env_or ECO_HOLD_MARGIN_PS 6.0]
+# Routing the whole top again after the repairs took up to 31 ps of hold at FF
+# from the repaired estimate on run 14 (+6.3 ps repaired, -24.6 ps at sign-off,
+# on the reduction lanes). A margin of 35 ps then took setup at SS from +25.0
+# to +1.4 ps before routing, through buffers on the input port paths, so hold
+# is repaired with 20 ps in hand.
+set hold_margin [env_or ECO_HOLD_MARGIN_PS 20.0]
 set slew_margin [env_or ECO_SLEW_MARGIN 15]
 set leaf_limit [env_or ECO_LEAF_SLEW_PS 55.0]
 
@@ -192,6 +197,44 @@ foreach net [lsort -unique $split_nets] {
   est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
 }
 report_figures split
+
+# LONG NETS
+# repair_design judges a net by its own placement estimate. On run 14 it passed
+# the long nets from fill stations 1 to the last two slices of their row, whose
+# drivers (INVx2 and INVx3) still missed the slew limit by up to 0.18 ns in
+# sign-off's extraction after the ECO. Every net that misses the limit in the
+# extraction gets a buffer half way from its driver to the far half of its
+# loads, which that buffer then drives.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set slew_report [sta::redirect_string_end]
+set long_nets {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    puts "top_eco: slew pin $pin_name not found"
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  dict set long_nets [$net getName] $net
+}
+set index 0
+dict for {name net} $long_nets {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [far_half $net $driver] moved far_x far_y
+  if {[llength $moved] == 0} continue
+  set box [$driver getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2 + $far_x) / 2}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2 + $far_y) / 2}]
+  set loads [lmap iterm $moved { get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
+  puts "top_eco: buffering $name, [llength $loads] of [expr {[llength [$net getITerms]] - 1}] loads"
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slewbuf_topeco_$index \
+    -net_name net_slew_topeco_$index
+  incr index
+}
+puts "top_eco: $index long nets buffered"
 
 # SLEW AND CAPACITANCE
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin

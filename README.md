@@ -36,7 +36,7 @@ Figures name the run or commit that produced them. Nothing here is signed off ye
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins (1,224 repeaters, no hop over 111 um, 97 of the 212 port gates the RTL's), slice clock pins 290 to 294 ps (330 to 335 in run 14), top registers wanted at 626 ps (686), setup -0.8 ps, hold +9.7 ps (estimated after the tree) | run 18 (tree as run 17), `runs/top_trunk_eco.rst` |
 | top global route | no overflow | 0 edges over; after its repair setup +0.1 ps, hold +10.0 ps (estimated, 10 ps margin); hold buffers 5.49% of cell area there | run 18, `runs/top_trunk_eco.rst` |
 | top routing, DRC, LVS | clean | 0 router violations; drc (740 windows drawn), lvs and routing pass | run 14 and its sign-off (`build/signoff/spu_top_r14`) |
-| top setup / hold, SS | 0 | -62.8 ps (open: input port paths of `jac_tlast` and `sp_tready`) / +4.3 ps, hold met at SS, TT and FF and in shift mode; the ECO stage's repairs on run 14's database, in the flow's own extraction: setup +25.0 ps, hold +9.7 / +12.1 / +6.3 ps (SS / TT / FF), no slew or capacitance miss | sign-off slack, run 14; `flow/scripts/top_eco.tcl` on run 14 (`runs/top_trunk_eco.rst`) |
+| top setup / hold, SS | 0 | -62.8 ps (open: input port paths of `jac_tlast` and `sp_tready`) / +4.3 ps, hold met at SS, TT and FF and in shift mode; after the ECO stage on run 14's database: setup -28.0 ps at SS, hold -24.6 ps at FF, slew 88 pins over (295 before), capacitance 1 (3), clock-pin slew met (76.2 ps before), routing pass | sign-off slack, run 14; partial sign-off of run 14 after `flow/scripts/top_eco.tcl` (`build/signoff/spu_top_r14eco`, `runs/top_trunk_eco.rst`) |
 | top IR drop | 2% | 1.22% VDD, 1.18% VSS (pass; 3.65% and 6.88% on run 13) | sign-off ir, run 14 |
 | insertion, skew across both levels, clk, SS | 600 ps, 100 ps | slice flops 573.4 to 680.4 ps, SRAM pins 591.9 to 687.2 ps, top flops 630.3 to 764.1 ps, skew 152 to 191 ps (open); ring_clk 267 to 542 ps, skew up to 129 ps (open) | `checks/clock_report.tcl`, flat on run 14 |
 | flat timing, both modes, SS and FF | 0 | setup -261.0 ps (func SS, fill station 1 into slice 3), +4,003.7 ps (shift SS); hold -6.3 / -12.5 ps (func SS / FF), -37.3 / -28.3 ps (shift SS / FF); slice budgets over on the fill of slices 3 and 7 and the reduction of slice 7 (open) | `checks/flat_timing.tcl` on run 14 (`build/checks14/flat`) |
@@ -105,7 +105,11 @@ followed, each with its report:
     capacitance, clock-leaf slew, setup and hold, which sign-off and the own checks now read. Its
     repairs on run 14's database met every one of these in the flow's own extraction, which read
     run 14 within 4 ps of sign-off. Two partial ways of routing failed (`runs/top_trunk_eco.rst`);
-    the full reroute that it now does routed run 14's repaired database with 0 violations.
+    the full reroute that it now does routed the repaired database with 0 violations, and a
+    partial sign-off of the result read setup -28.0 ps, hold -24.6 ps at FF and 88 slew misses:
+    the reroute moved what the repair had judged. The ECO now buffers the long nets that miss in
+    the extraction and keeps 20 ps for hold; this has not been routed yet. Routing only the changed
+    nets would keep the repaired timing, but stopped on DRT-0206 in its one try.
   - The hold margin at global route is 10 ps: run 18 had 5.49% of its cell area in hold buffers
     there, against 11.53% in run 14 at sign-off.
   No top has been routed and signed off with these changes.
