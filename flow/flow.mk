@@ -135,7 +135,7 @@ SLICE_DO = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
 TOP_DO = $(TOP_FLOW) SKIP_REPORT_METRICS=1
 RTL_FILES = rtl/*.sv
 
-.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco flow-top-eco
+.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco
 
 build-slice:
 	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) flow/spu_slice/config.mk constraints/spu_slice.sdc \
@@ -149,7 +149,11 @@ build-slice:
 	  --outputs $(SLICE_RESULTS)/5_route.odb -- $(SLICE_DO) do-route
 	$(STAGE) --stamp $(STAMPS)/slice_finish --inputs $(SLICE_RESULTS)/5_route.odb \
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- $(SLICE_DO) do-finish do-gds
-	$(STAGE) --stamp $(STAMPS)/slice_eco --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+	$(STAGE) --stamp $(STAMPS)/slice_eco1 --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+	  flow/scripts/slice_eco.tcl constraints/spu_slice.sdc \
+	  --outputs $(SLICE_ECO1_RESULTS)/6_final.odb $(SLICE_ECO1_RESULTS)/6_final.spef -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-eco1
+	$(STAGE) --stamp $(STAMPS)/slice_eco --inputs $(SLICE_ECO1_RESULTS)/6_final.odb $(SLICE_ECO1_RESULTS)/6_final.spef \
 	  flow/scripts/slice_eco.tcl flow/scripts/slice_vt_swap.tcl constraints/spu_slice.sdc \
 	  --outputs $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-eco
@@ -163,9 +167,10 @@ build-slice:
 # every later step reads). Routing only the changed nets and their neighbours
 # stopped on DRT-1231 in its second pass. Its new wires left one net over its
 # slew limit, whose driver then takes its SLVT flavour (slice_vt_swap.tcl),
-# which needs no new wire.
+# which needs no new wire. Each round is a stage of its own, so that an
+# interrupted build keeps the first round's three hours.
 SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/eco1
-flow-slice-eco:
+flow-slice-eco1:
 	mkdir -p $(SLICE_ECO1_RESULTS) $(SLICE_WORK)/reports/asap7/spu_slice/eco1 $(SLICE_WORK)/logs/asap7/spu_slice/eco1
 	ECO_INPUT_DB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SDC=constraints/spu_slice.sdc \
 	  ECO_REROUTE=all ECO_OUTPUT_DB=$(SLICE_ECO1_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(SLICE_ECO1_RESULTS)/6_1_fill.sdc \
@@ -173,6 +178,8 @@ flow-slice-eco:
 	  openroad -exit -no_init -threads 7 flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco1/6_0_eco.log 2>&1
 	cp $(SLICE_ECO1_RESULTS)/6_1_fill.sdc $(SLICE_ECO1_RESULTS)/6_final.sdc
 	$(SLICE_DO) FLOW_VARIANT=eco1 do-6_report
+
+flow-slice-eco:
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/reports/asap7/spu_slice/eco $(SLICE_WORK)/logs/asap7/spu_slice/eco
 	ECO_INPUT_DB=$(SLICE_ECO1_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/spu_slice.sdc \
 	  ECO_REROUTE=all ECO_HOLD_MARGIN_PS=6 ECO_LEAF_SLEW_PS=60 ECO_OUTPUT_DB=$(SLICE_ECO_RESULTS)/6_1_fill.odb \
