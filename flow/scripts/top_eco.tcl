@@ -8,8 +8,8 @@
 # Environment: ECO_INPUT_DB, ECO_SPEF (one file, read for every corner), ECO_SDC,
 # ECO_SLICE_LIBS (folder of spu_slice_WC/TC/BC.lib), ECO_OUTPUT_DB,
 # ECO_OUTPUT_SDC, ECO_REPORT_DIR; optional ECO_SETUP_MARGIN_PS (default 25),
-# ECO_HOLD_MARGIN_PS (default 20), ECO_SLEW_MARGIN (percent, default 15) and
-# ECO_LEAF_SLEW_PS (default 55).
+# ECO_HOLD_MARGIN_PS (default 20), ECO_SLEW_MARGIN (percent, default 15),
+# ECO_LEAF_SLEW_PS (default 55) and ECO_REROUTE (changed or all, default changed).
 
 # LIBRARIES
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -95,10 +95,21 @@ report_figures before
 # FILLERS OUT
 remove_fillers
 
-# every placed instance as it stands, to find what the edits moved or resized
+# every placed instance and every net's pins as they stand, to find what the
+# edits moved, resized or connected otherwise
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  lsort $pins
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 # CLOCK LEAVES
@@ -266,31 +277,78 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# The whole top is routed again from a fresh global route on the repaired
-# placement, as the first route was. Two partial ways failed on run 14: inside
-# the global router's incremental mode, setup repair stopped on GRT-0703 while
-# it updated a net's parasitics from the global route; and with the repairs done
-# first and only the changed nets and their neighbours routed again, three hold
-# chains in the strip kept old wire pieces that reached none of their new pins
-# (DRT-0206). The layers and adjustments are those of pre_grt_top.tcl.
-set moved 0
+# Only the nets whose pins the edits changed keep no wire, with those of every
+# cell within 2 um of a new, moved or resized cell, whose pin access the new
+# cells can take. The other nets keep their detailed wires, and with them the
+# delays that the repairs were judged on. On run 14 a full reroute moved hold at
+# FF by up to 31 ps and setup at SS by up to 53 ps from the repaired figures.
+# An earlier partial reroute there found changed nets by their pin count, which
+# misses a net that loses one pin and gains another (a repair that takes out a
+# buffer with one load does that), and it stopped on DRT-0206 with kept wires on
+# three nets that reached none of one of their pins. Nets are now compared pin
+# by pin. With ECO_REROUTE = all, every signal wire is
+# taken out. The layers and adjustments are those of pre_grt_top.tcl.
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]
       || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    incr moved
+    lappend changed_cells $inst
+  }
+}
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+set units [$block getDbUnitsPerMicron]
+set reach [expr {2 * $units}]
+set bin_width [expr {5 * $units}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend bins [list $y [expr {$x / $bin_width}]] $inst
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  foreach dy [list [expr {-$row_height}] 0 $row_height] {
+    set y [expr {[$box yMin] + $dy}]
+    for {set bin [expr {([$box xMin] - $reach) / $bin_width - 1}]} {$bin <= ([$box xMax] + $reach) / $bin_width} {incr bin} {
+      if {![dict exists $bins [list $y $bin]]} continue
+      foreach neighbour [dict get $bins [list $y $bin]] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax]} continue
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set reroute [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+if {[env_or ECO_REROUTE changed] eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
   }
 }
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "top_eco: $moved cells new, moved or resized; $destroyed wires taken out"
+puts "top_eco: [llength $changed_cells] cells new, moved or resized; [dict size $reroute] nets to route, $destroyed wires taken out"
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
