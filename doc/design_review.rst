@@ -123,13 +123,14 @@ LR-5   Top drop of 6.88% on one rail row beside the    serious   The slice grid'
        3.65% at the slices, whose current the drop               centre line and M8 at 10 um.
        analysis feeds in on their centre lines.
 LR-6   Slice drop of 1.35% at a register file whose    serious   One M5 pair over the centre of every        own drop run on the placed
-       only M5 strap stood 1.16 um from its centre.              macro, in a grid for each macro master.     slice (0.39%); sign-off ir at
-                                                                                                             the next slice rebuild
+       only M5 strap stood 1.16 um from its centre.              macro, in a grid for each macro master.     slice (0.39%); sign-off ir on
+                                                                                                             the rebuilt slice (0.92%,
+                                                                                                             ``runs/slice_rebuild.rst``)
 LR-7   Gate-level runs of the top from random starts   minor     The slice's assertions wait for the first   sign-off gatesim at the top
        fired the accumulator's assertion before the              reset (simulation only).                    (``build/signoff/s7_top_fn``)
        slices' reset had acted.
 LR-8   The slice's rtl comparison left 528 registers   serious   The sequencer's arrays are packed, and      sign-off rtl on a synthesized
        unproved: synthesis folded sequencer pointers             ``fp32_add`` and ``fp32_mul`` register no   slice (6 of 6 items); on the
-       into array read ports and merged duplicate                bit twice.                                  layout at the next rebuild
-       stage-two registers of the FP units.
+       into array read ports and merged duplicate                bit twice.                                  rebuilt slice's layout (8 of 8,
+       stage-two registers of the FP units.                                                                  ``runs/slice_rebuild.rst``)
 =====  ==============================================  ========  ==========================================  ==============================

@@ -63,6 +63,8 @@ margin 10 ps                 and repair     repair)                             
 ECO on run 14       n/a      ECO repairs    +25.0          n/a       +6.25 FF   0       n/a  670 cells       ``top_trunk_eco.rst``
                              (flow's                                                         changed
                              extraction)
+slice rebuild,      e2577bc  sign-off       +34.5          0         +3.0 FF    0       0    8,301 cells,    ``slice_rebuild.rst``
+clean clone                  (PASS)                                                          56.5% util.
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

@@ -16,23 +16,24 @@ review findings and the test or run that covers each.
 
 ## Targets and results
 
-Figures name the run or commit that produced them. Nothing here is signed off yet.
+Figures name the run or commit that produced them. The slice signs off (SIGNOFF PASS on the rebuild
+in `runs/slice_rebuild.rst`); the top does not yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
 | cycles per observation x multipliers | at most 40.5 | 19.78 x 2 = 39.56 | bench `workload`, same run |
-| slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,258 at 2 (53,254 at 3) | sign-off size, `runs/slice_sizing.rst` |
-| slice setup, SS / TT / FF | 0 | +33.7 / +131.3 / +183.3 ps | sign-off slack, slice after the second ECO round and its Vt swap (`runs/slice_eco.rst`, `build/signoff/spu_slice_eco3`) |
-| slice hold, SS / TT / FF | 0 | +18.0 / +10.0 / +3.4 ps | sign-off slack, same run |
-| slice routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | sign-off, same run |
-| slice IR drop | 1% (slice share) | 1.35% (open) | sign-off ir, same run |
-| slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | 48.9 ps, data slew pass (worst 304 ps against 320) | sign-off clocks and electrical, same run |
-| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 295.6 to 363.1 ps, SRAM pins 314.0 to 370.5 ps, skew 74.9 ps at SS (slice alone) | `checks/clock_report.tcl` on the slice after its Vt swap |
-| hold buffers, SLVT, utilization | under 10%, at most 28% | 7.25%, 14.0%, 57.1% | `checks/cell_shares.tcl`, routed slice |
-| mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants, run 14's sign-off (`build/signoff/spu_top_r14`); slice from the bench's own run in the working tree |
+| slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,377 at 2 (46,258 before the RTL's last change; 53,254 at 3) | sign-off size, slice rebuild; `runs/slice_sizing.rst` |
+| slice setup, SS / TT / FF | 0 | +34.5 / +130.0 / +177.7 ps | sign-off slack, slice rebuild after its two ECO rounds (`runs/slice_rebuild.rst`, `build/signoff/spu_slice`) |
+| slice hold, SS / TT / FF | 0 | +21.8 / +11.0 / +3.0 ps | sign-off slack, same run |
+| slice routing, DRC, LVS | clean | 0 router violations, drc (76 of 380 windows) and lvs pass | sign-off, same run |
+| slice IR drop | 1% (slice share) | 0.92% VDD, 0.67% VSS (1.35% before the macro straps) | sign-off ir, same run |
+| slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | 49.9 ps, data slew pass (worst 319.9 ps against 320, at FF) | sign-off clocks and electrical, same run |
+| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 262.4 to 308.4 ps, SRAM pins 241.5 to 287.9 ps, skew 66.9 ps at SS (slice alone) | `checks/clock_report.tcl` on the rebuilt slice (`build/checks_s9`) |
+| hold buffers, SLVT, utilization | under 10%, at most 28% | 6.30%, 16.6%, 56.5% | `checks/cell_shares.tcl`, rebuilt slice |
+| mutants, all modules / control | 85% / 70% | top 80% / 85% (open), slice 86.7% / 85% | sign-off mutants, run 14's sign-off (`build/signoff/spu_top_r14`); slice from its sign-off, same run as above |
 | line and branch coverage | 90% | slice 100% / 100%, top 100% / 100% | sign-off coverage, in CI |
-| scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, routed slice and run 14 |
+| scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 14 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins (1,224 repeaters, no hop over 111 um, 97 of the 212 port gates the RTL's), slice clock pins 290 to 294 ps (330 to 335 in run 14), top registers wanted at 626 ps (686), setup -0.8 ps, hold +9.7 ps (estimated after the tree) | run 18 (tree as run 17), `runs/top_trunk_eco.rst` |
 | top global route | no overflow | 0 edges over; after its repair setup +0.1 ps, hold +10.0 ps (estimated, 10 ps margin); hold buffers 5.49% of cell area there | run 18, `runs/top_trunk_eco.rst` |
 | top routing, DRC, LVS | clean | 0 router violations; drc (740 windows drawn), lvs and routing pass | run 14 and its sign-off (`build/signoff/spu_top_r14`) |
@@ -72,8 +73,8 @@ followed, each with its report:
 - The sequencer's register arrays are packed, and `fp32_add` and `fp32_mul` register no bit twice,
   since the slice's rtl comparison left 528 registers unproved (synthesis folded the pointers into
   array read ports and merged the FP units' duplicate registers). On a synthesized slice the
-  comparison now passes. The routed slice and run 14 of the top predate this change; the next
-  `make signoff` rebuilds both from it.
+  comparison now passes, and it passes on the rebuilt slice's layout too. Run 14 of the top
+  predates this change.
 - The top gates the slices' scan inputs with `scan_en` (commit 8108bc3), since run 14 gated them
   in the layout only and its equiv and rtl checks found the 97 slice `scan_in` pins different
   from the RTL. The layout flow now moves these gates beside their ports instead of adding its
@@ -89,11 +90,10 @@ followed, each with its report:
 
 ## Open
 
-- The design is not signed off. The routed slice in `runs/` ends OPEN (IR drop 1.35% against 1%,
-  and the rtl comparison), and both causes are fixed in the committed flow and RTL. The slice
-  rebuild from them was routed with 0 violations on a clean checkout of commit 4750388 (its
-  `make build-slice-views`), and its two ECO rounds and views were still running when this was
-  written; no sign-off has read it yet.
+- The slice signs off: its rebuild from the committed RTL and flow on a clean clone ends SIGNOFF
+  PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
+  the limit) pass with little room. Its LEF moves the 19 ring pins about 6 um from where the
+  top's runs placed them, so the top has to be placed again against it.
 - The top's run 14 (`runs/top_scan_links.rst`, `build/signoff/spu_top_r14`) passes IR drop, hold
   in both modes, output setup, lvs, routing, gatesim and crossings, and fails on setup (-62.8 ps,
   the input port paths of `jac_tlast` and `sp_tready`), slew and capacitance at the outputs of the
@@ -121,8 +121,10 @@ followed, each with its report:
   to 294 ps at the SRAM pins at the tree stage. Both levels still need about 50 ps off: the
   trunk's wire on higher layers, or the strip gates fed ahead of the other branches.
 - The top's mutant score is 24 of 30 against 26 (`signoff/pending`); the survivors change nothing
-  that a port can show.
-- `make signoff` has not yet been run end to end from a clean checkout. The run on a clean clone
-  keeps its stage stamps, and its slice stages up to the first route's GDS are done.
+  that a port can show, and the bench may not reach inside the design (sign-off's bench/inside
+  rule), so checks on internal signals cannot catch them either.
+- `make signoff` has not yet been run end to end from a clean checkout. On a clean clone its
+  stages have built the slice through its views, and the slice's sign-off passes on that result;
+  the top's stages have not run there yet.
 - The own checks in `checks/` were each seen to fail on a bad input (`make checks-bad`, which also
   plants a scan-port gate that is not driven by `scan_en`).
