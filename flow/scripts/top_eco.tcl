@@ -171,31 +171,6 @@ proc split_leaf {driver index} {
   return [list $source $net $clone_net]
 }
 
-set leaf_slew {}
-foreach pin [all_registers -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set slew [clock_pin_slew $pin]
-  if {$slew > $leaf_limit && (![dict exists $leaf_slew $net] || [dict get $leaf_slew $net] < $slew)} {
-    dict set leaf_slew $net $slew
-  }
-}
-set split_nets {}
-set index 0
-dict for {net slew} $leaf_slew {
-  while {[$block findInst clkbuf_topeco_$index] ne "NULL" || [$block findNet clknet_topeco_$index] ne "NULL"} {
-    incr index
-  }
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} {
-    puts "top_eco: clock net [$net getName] is driven by [[$driver getMaster] getName], not split"
-    continue
-  }
-  puts [format "top_eco: splitting %s (%s, %d sinks), %.1f ps at TT" [$net getName] \
-    [[$driver getMaster] getName] [expr {[llength [$net getITerms]] - 1}] $slew]
-  lappend split_nets {*}[split_leaf $driver $index]
-  incr index
-}
-
 # PARASITICS OF CHANGED NETS
 # Split nets get placement estimates; every other net keeps its extraction. The
 # estimate runs once for the whole design to set the estimator up, and the
@@ -204,8 +179,42 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_parasitics
-foreach net [lsort -unique $split_nets] {
-  est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+
+# A split leaf can still miss when its sinks lie along a long line, as a gated
+# leaf in the strip of run 18 did (114.5 ps, then 89.4 ps after one split), so
+# leaves are split again, up to three rounds.
+set split_nets {}
+set index 0
+for {set round 0} {$round < 3} {incr round} {
+  set leaf_slew {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set slew [clock_pin_slew $pin]
+    if {$slew > $leaf_limit && (![dict exists $leaf_slew $net] || [dict get $leaf_slew $net] < $slew)} {
+      dict set leaf_slew $net $slew
+    }
+  }
+  set round_nets {}
+  dict for {net slew} $leaf_slew {
+    while {[$block findInst clkbuf_topeco_$index] ne "NULL" || [$block findNet clknet_topeco_$index] ne "NULL"} {
+      incr index
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    if {![string match BUF* [[$driver getMaster] getName]] || $sinks < 2} {
+      puts "top_eco: clock net [$net getName] ([[$driver getMaster] getName], $sinks sinks) is not split"
+      continue
+    }
+    puts [format "top_eco: round %d, splitting %s (%s, %d sinks), %.1f ps at TT" $round [$net getName] \
+      [[$driver getMaster] getName] $sinks $slew]
+    lappend round_nets {*}[split_leaf $driver $index]
+    incr index
+  }
+  if {[llength $round_nets] == 0} break
+  foreach net [lsort -unique $round_nets] {
+    est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+  }
+  lappend split_nets {*}$round_nets
 }
 report_figures split
 
