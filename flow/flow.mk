@@ -134,6 +134,8 @@ SLICE_VIEWS = $(FLOW_BUILD)/spu_slice_views
 SLICE_DO = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
 TOP_DO = $(TOP_FLOW) SKIP_REPORT_METRICS=1
 RTL_FILES = rtl/*.sv
+# The top's placement scripts: the ECO's script is read only after routing.
+TOP_PLACE_SCRIPTS = $(filter-out flow/scripts/top_eco.tcl,$(wildcard flow/scripts/top_*.tcl))
 
 .PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco
 
@@ -225,7 +227,7 @@ build-top: build-slice-views
 	$(STAGE) --stamp $(STAMPS)/top_synth --inputs $(RTL_FILES) flow/spu_top/config.mk constraints/spu_top.sdc \
 	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-fresh
 	$(STAGE) --stamp $(STAMPS)/top_place --inputs $(TOP_RESULTS)/1_2_yosys.v $(SLICE_ABSTRACT)/spu_slice.lef \
-	  flow/spu_top/config.mk flow/scripts/top_*.py flow/scripts/top_*.tcl flow/scripts/scan_*.tcl flow/scripts/pdn_top.tcl \
+	  flow/spu_top/config.mk flow/scripts/top_*.py $(TOP_PLACE_SCRIPTS) flow/scripts/scan_*.tcl flow/scripts/pdn_top.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-place-fresh
 	$(STAGE) --stamp $(STAMPS)/top_cts --inputs $(TOP_RESULTS)/3_place.odb flow/spu_top/config.mk \
 	  $(SLICE_ABSTRACT)/spu_slice_WC.lib flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/top_legalize.tcl \
