@@ -63,6 +63,11 @@ margin 10 ps                 and repair     repair)                             
 ECO on run 14       n/a      ECO repairs    +25.0          n/a       +6.25 FF   0       n/a  670 cells       ``top_trunk_eco.rst``
                              (flow's                                                         changed
                              extraction)
+top run 18,         504c15b  detailed       -19.6 (flow,   n/a       -59.2 SS   0       0    5.49% hold      ``top_run18_eco.rst``
+routed                       route          new slice                                        buffers at
+                                            views)                                           global route
+ECO on run 18,      3d33958  partial        -14.6          -410.7    -20.1 FF   0       0    7,376 cells     ``top_run18_eco.rst``
+partial reroute              sign-off       (sp_tready)                                      changed
 slice rebuild,      e2577bc  sign-off       +34.5          0         +3.0 FF    0       0    8,301 cells,    ``slice_rebuild.rst``
 clean clone                  (PASS)                                                          56.5% util.
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================

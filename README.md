@@ -36,8 +36,8 @@ in `runs/slice_rebuild.rst`); the top does not yet.
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 14 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins (1,224 repeaters, no hop over 111 um, 97 of the 212 port gates the RTL's), slice clock pins 290 to 294 ps (330 to 335 in run 14), top registers wanted at 626 ps (686), setup -0.8 ps, hold +9.7 ps (estimated after the tree) | run 18 (tree as run 17), `runs/top_trunk_eco.rst` |
 | top global route | no overflow | 0 edges over; after its repair setup +0.1 ps, hold +10.0 ps (estimated, 10 ps margin); hold buffers 5.49% of cell area there | run 18, `runs/top_trunk_eco.rst` |
-| top routing, DRC, LVS | clean | 0 router violations; drc (740 windows drawn), lvs and routing pass | run 14 and its sign-off (`build/signoff/spu_top_r14`) |
-| top setup / hold, SS | 0 | -62.8 ps (open: input port paths of `jac_tlast` and `sp_tready`) / +4.3 ps, hold met at SS, TT and FF and in shift mode; after the ECO stage on run 14's database: setup -28.0 ps at SS, hold -24.6 ps at FF, slew 88 pins over (295 before), capacitance 1 (3), clock-pin slew met (76.2 ps before), routing pass | sign-off slack, run 14; partial sign-off of run 14 after `flow/scripts/top_eco.tcl` (`build/signoff/spu_top_r14eco`, `runs/top_trunk_eco.rst`) |
+| top routing, DRC, LVS | clean | 0 router violations; drc (740 windows drawn), lvs and routing pass; run 18 and its ECO's partial reroute: 0 router violations (not yet judged by sign-off) | run 14 and its sign-off (`build/signoff/spu_top_r14`); run 18 (`runs/top_run18_eco.rst`) |
+| top setup / hold | 0 | run 14: setup -62.8 ps at SS (open: input port paths of `jac_tlast` and `sp_tready`), hold met at SS, TT and FF and in shift mode; run 14 after the ECO with a full reroute: setup -28.0 ps at SS, hold -24.6 ps at FF, slew 88 pins over (295 before), capacitance 1 (3), clock-pin slew met (76.2 ps before); run 18 after the ECO with a partial reroute, timed with the rebuilt slice's views: setup -14.6 ps at SS, hold -1.9 / +12.3 / -20.1 ps at SS / TT / FF, slew 57 pins, capacitance 2, clock-pin slew 73.6 ps (14 pins) | sign-off slack, run 14; partial sign-offs `build/signoff/spu_top_r14eco` (`runs/top_trunk_eco.rst`) and `build/signoff/spu_top_r18eco` (`runs/top_run18_eco.rst`) |
 | top IR drop | 2% | 1.22% VDD, 1.18% VSS (pass; 3.65% and 6.88% on run 13) | sign-off ir, run 14 |
 | insertion, skew across both levels, clk, SS | 600 ps, 100 ps | slice flops 573.4 to 680.4 ps, SRAM pins 591.9 to 687.2 ps, top flops 630.3 to 764.1 ps, skew 152 to 191 ps (open); ring_clk 267 to 542 ps, skew up to 129 ps (open) | `checks/clock_report.tcl`, flat on run 14 |
 | flat timing, both modes, SS and FF | 0 | setup -261.0 ps (func SS, fill station 1 into slice 3), +4,003.7 ps (shift SS); hold -6.3 / -12.5 ps (func SS / FF), -37.3 / -28.3 ps (shift SS / FF); slice budgets over on the fill of slices 3 and 7 and the reduction of slice 7 (open) | `checks/flat_timing.tcl` on run 14 (`build/checks14/flat`) |
@@ -90,6 +90,9 @@ followed, each with its report:
 
 ## Open
 
+- Run 18 was placed against the old slice's abstract and views. The rebuilt slice moves its 19
+  ring pins, so the top must be placed again against the new abstract before a sign-off of both
+  levels; the clean clone's `make signoff` had started that when this was written.
 - The slice signs off: its rebuild from the committed RTL and flow on a clean clone ends SIGNOFF
   PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
   the limit) pass with little room. Its LEF moves the 19 ring pins about 6 um from where the
@@ -102,14 +105,13 @@ followed, each with its report:
   - The RTL gates the slices' `scan_in` with `scan_en` (equiv and rtl), and the layout flow moves
     those gates to the ports.
   - `make signoff` runs an ECO stage on the routed top (`flow/scripts/top_eco.tcl`) for slew,
-    capacitance, clock-leaf slew, setup and hold, which sign-off and the own checks now read. Its
-    repairs on run 14's database met every one of these in the flow's own extraction, which read
-    run 14 within 4 ps of sign-off. Two partial ways of routing failed (`runs/top_trunk_eco.rst`);
-    the full reroute that it now does routed the repaired database with 0 violations, and a
-    partial sign-off of the result read setup -28.0 ps, hold -24.6 ps at FF and 88 slew misses:
-    the reroute moved what the repair had judged. The ECO now buffers the long nets that miss in
-    the extraction and keeps 20 ps for hold; this has not been routed yet. Routing only the changed
-    nets would keep the repaired timing, but stopped on DRT-0206 in its one try.
+    capacitance, clock-leaf slew, setup and hold, which sign-off and the own checks now read. It
+    routes again only the nets whose pins it changed and their neighbours'. On run 18 that route
+    ended with 0 violations and moved setup by about 19 ps from the repaired figure, against 53 ps
+    for the full reroute on run 14 (`runs/top_run18_eco.rst`). The nets that the ECO adds are
+    still judged by estimates, so the long fill nets and a band of gated clock leaves missed
+    again. A second ECO round on the routed result, as the slice has, is the next step, and the
+    strip's gate copies need bands cut by place.
   - The hold margin at global route is 10 ps: run 18 had 5.49% of its cell area in hold buffers
     there, against 11.53% in run 14 at sign-off.
   No top has been routed and signed off with these changes.
