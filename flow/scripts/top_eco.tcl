@@ -216,6 +216,14 @@ for {set round 0} {$round < 3} {incr round} {
   }
   lappend split_nets {*}$round_nets
 }
+
+# The estimator is set up again over the new nets, since the resizer refuses a
+# state in which nets were made after it (EST-0104 on run 18's second round).
+estimate_parasitics -placement
+read_parasitics
+foreach net [lsort -unique $split_nets] {
+  est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+}
 report_figures split
 
 # LONG NETS
