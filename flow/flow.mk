@@ -137,7 +137,7 @@ RTL_FILES = rtl/*.sv
 # The top's placement scripts: the ECO's script is read only after routing.
 TOP_PLACE_SCRIPTS = $(filter-out flow/scripts/top_eco.tcl,$(wildcard flow/scripts/top_*.tcl))
 
-.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco
+.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco
 
 build-slice:
 	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) flow/spu_slice/config.mk constraints/spu_slice.sdc \
@@ -237,20 +237,37 @@ build-top: build-slice-views
 	  --outputs $(TOP_RESULTS)/5_route.odb -- $(TOP_DO) do-route
 	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/6_final.gds \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_DO) do-finish do-gds
-	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	$(STAGE) --stamp $(STAMPS)/top_eco1 --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+	  flow/scripts/top_eco.tcl constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  --outputs $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_final.spef -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco1
+	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_final.spef \
 	  flow/scripts/top_eco.tcl constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib $(SLICE_ECO_RESULTS)/6_final.gds \
 	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco
 
 # ECO on the routed top for slew, capacitance, setup and hold, read with the
-# flow's own extraction at every corner (flow/scripts/top_eco.tcl). Only the
-# nets that the edits touched, and those of their neighbours, are routed again
+# flow's own extraction at every corner (flow/scripts/top_eco.tcl), in two rounds.
+# Each routes again only the nets that its edits touched and those of their
+# neighbours. The first round's new nets are judged by estimates, and on run 18
+# they missed again once routed (setup by 19 ps, 57 slew pins), so a second round
+# repairs the first one's routed and extracted result with smaller margins
 # (variant eco, which sign-off and the project's checks read).
+TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco
+flow-top-eco1:
+	mkdir -p $(TOP_ECO1_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco1 $(TOP_WORK)/logs/asap7/spu_top/eco1
+	ECO_INPUT_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_OUTPUT_DB=$(TOP_ECO1_RESULTS)/6_1_fill.odb \
+	  ECO_OUTPUT_SDC=$(TOP_ECO1_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco1 \
+	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco1/6_0_eco.log 2>&1
+	cp $(TOP_ECO1_RESULTS)/6_1_fill.sdc $(TOP_ECO1_RESULTS)/6_final.sdc
+	$(TOP_DO) FLOW_VARIANT=eco1 do-6_report
+
 flow-top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco $(TOP_WORK)/logs/asap7/spu_top/eco
-	ECO_INPUT_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
-	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	ECO_INPUT_DB=$(TOP_ECO1_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco \
 	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco/6_0_eco.log 2>&1
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
