@@ -68,5 +68,23 @@ What the reports show:
   branches lie within 27 um.
 
 Two things follow. The ECO needs a second round on its own routed result, as the slice's has,
-so that what it added is judged by extraction. And the strip's gate copies need bands cut by
-place as well as by count. Neither is done yet. The own checks were not run on this database.
+so that what it added is judged by extraction; the flow now runs one, and it has not been routed
+yet. And the strip's gate copies need bands cut by place as well as by count, which is not done.
+The own checks were not run on this database.
+
+The flow's extraction of the ECO's result read the same misses as sign-off: setup -8.5 ps at SS
+(sign-off -14.6 ps), hold -1.9 ps at SS and -20.1 ps at FF, clock-pin slew 73.6 ps with 14 pins
+over, and 59 slew or capacitance misses (sign-off 57 and 2). A trial of the second round on it
+first stopped in its long-net buffering on EST-0104, because the leaf splits had made nets after
+the estimator was set up; the estimator is now set up again after the splits. The trial of the
+committed second round (10 ps hold and 15 ps setup margins), stopped before routing, then read::
+
+    top_eco: hold SS setup 15.66 ps, hold 16.94 ps
+    top_eco: hold TT setup 126.96 ps, hold 18.47 ps
+    top_eco: hold FF setup 170.80 ps, hold 10.12 ps
+    top_eco: hold clock pin slew at TT 53.31 ps (u_reduce_tree/u_add_final/sum[31]$_SDFF_PP0_/CLK), 0 pins over 60 ps
+    top_eco: hold 0 slew or capacitance violations
+    top_eco: 499 cells new, moved or resized; 7516 nets to route, 7074 wires taken out
+
+It changes 499 cells against the first round's 7,376, so its reroute should move little. It has
+not been routed or signed off.

@@ -110,8 +110,9 @@ followed, each with its report:
     ended with 0 violations and moved setup by about 19 ps from the repaired figure, against 53 ps
     for the full reroute on run 14 (`runs/top_run18_eco.rst`). The nets that the ECO adds are
     still judged by estimates, so the long fill nets and a band of gated clock leaves missed
-    again. A second ECO round on the routed result, as the slice has, is the next step, and the
-    strip's gate copies need bands cut by place.
+    again. The flow now runs a second round on the first one's routed and extracted result, as
+    the slice's does, and splits a slow clock leaf up to three times; neither has been routed
+    yet. The strip's gate copies still need bands cut by place as well as by count.
   - The hold margin at global route is 10 ps: run 18 had 5.49% of its cell area in hold buffers
     there, against 11.53% in run 14 at sign-off.
   No top has been routed and signed off with these changes.
