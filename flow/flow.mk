@@ -252,7 +252,9 @@ build-top: build-slice-views
 # neighbours. The first round's new nets are judged by estimates, and on run 18
 # they missed again once routed (setup by 19 ps, 57 slew pins), so a second round
 # repairs the first one's routed and extracted result with smaller margins
-# (variant eco, which sign-off and the project's checks read).
+# (variant eco, which sign-off and the project's checks read). On run 18 that
+# round's partial route stopped on DRT-1231, and the ECO then routes the whole
+# top again.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco
 flow-top-eco1:

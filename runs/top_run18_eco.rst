@@ -86,5 +86,11 @@ committed second round (10 ps hold and 15 ps setup margins), stopped before rout
     top_eco: hold 0 slew or capacitance violations
     top_eco: 499 cells new, moved or resized; 7516 nets to route, 7074 wires taken out
 
-It changes 499 cells against the first round's 7,376, so its reroute should move little. It has
-not been routed or signed off.
+It changes 499 cells against the first round's 7,376. Its make target (``flow-top-eco``) then
+ran on run 18 in full: the global route of its 7,516 nets took 27 seconds, and detailed routing
+stopped at the start of its first pass::
+
+    [ERROR DRT-1231] Pin u_reduce_tree/g_quad\[1\].u_add/mant_big_q\[1\]$_DFF_P_/SE does not have access point
+
+This is the stop that the slice's partial reroutes met, on a pin of a kept cell. The ECO now
+routes the whole top again when a partial route stops; that fallback has not been run.

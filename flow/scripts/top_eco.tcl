@@ -376,7 +376,24 @@ pin_access
 # goes on to the detailed router, whose violations stop this script below.
 global_route -congestion_iterations 50 -congestion_report_file $::env(ECO_REPORT_DIR)/congestion_eco.rpt \
   -allow_congestion -verbose
-detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# A partial route can stop on DRT-1231 (no access point for a pin of a kept
+# cell), as the second round on run 18 did. The whole top is then routed again.
+if {[catch {detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {[dict size $reroute] == [llength [$block getNets]] || [env_or ECO_REROUTE changed] eq "all"} {
+    error $message
+  }
+  puts "top_eco: partial route stopped ($message); every signal wire is taken out"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $::env(ECO_REPORT_DIR)/congestion_eco_all.rpt \
+    -allow_congestion -verbose
+  detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # FILL AND SUPPLIES
 filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -111,8 +111,10 @@ followed, each with its report:
     for the full reroute on run 14 (`runs/top_run18_eco.rst`). The nets that the ECO adds are
     still judged by estimates, so the long fill nets and a band of gated clock leaves missed
     again. The flow now runs a second round on the first one's routed and extracted result, as
-    the slice's does, and splits a slow clock leaf up to three times; neither has been routed
-    yet. The strip's gate copies still need bands cut by place as well as by count.
+    the slice's does, and splits a slow clock leaf up to three times. The second round's repairs
+    on run 18 met every figure in the flow's view with 499 cells changed, but its partial route
+    stopped on DRT-1231 (a pin of a kept cell without an access point); the ECO now falls back to
+    routing the whole top, which has not been run. The strip's gate copies still need bands cut by place as well as by count.
   - The hold margin at global route is 10 ps: run 18 had 5.49% of its cell area in hold buffers
     there, against 11.53% in run 14 at sign-off.
   No top has been routed and signed off with these changes.
