@@ -135,7 +135,7 @@ SLICE_DO = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
 TOP_DO = $(TOP_FLOW) SKIP_REPORT_METRICS=1
 RTL_FILES = rtl/*.sv
 # The top's placement scripts: the ECO's script is read only after routing.
-TOP_PLACE_SCRIPTS = $(filter-out flow/scripts/top_eco.tcl,$(wildcard flow/scripts/top_*.tcl))
+TOP_PLACE_SCRIPTS = $(filter-out flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl,$(wildcard flow/scripts/top_*.tcl))
 
 .PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco
 
@@ -238,11 +238,12 @@ build-top: build-slice-views
 	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/6_final.gds \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_DO) do-finish do-gds
 	$(STAGE) --stamp $(STAMPS)/top_eco1 --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-	  flow/scripts/top_eco.tcl constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
 	  --outputs $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco1
 	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_final.spef \
-	  flow/scripts/top_eco.tcl constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib $(SLICE_ECO_RESULTS)/6_final.gds \
+	  flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  $(SLICE_ECO_RESULTS)/6_final.gds \
 	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco
 
@@ -252,26 +253,46 @@ build-top: build-slice-views
 # neighbours. The first round's new nets are judged by estimates, and on run 18
 # they missed again once routed (setup by 19 ps, 57 slew pins), so a second round
 # repairs the first one's routed and extracted result with smaller margins
-# (variant eco, which sign-off and the project's checks read). On run 18 that
-# round's partial route stopped on DRT-1231, and the ECO then routes the whole
-# top again.
+# (variant eco, which sign-off and the project's checks read). On runs 18 and
+# 20 that round's partial route stopped on DRT-1231.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco
+# A detailed route that stops on DRT-1231 is carried on in sessions of its own
+# (flow/scripts/top_eco_route.tcl), up to three, each after the named pins'
+# nets and their neighbours' lost their wires.
+define top_eco_retries
+	for attempt in 1 2 3; do \
+	  [ -f $(1)/route_retry.odb ] || break; \
+	  mv $(1)/route_retry.odb $(1)/route_input.odb; \
+	  ECO_ROUTE_DB=$(1)/route_input.odb ECO_OUTPUT_DB=$(1)/6_1_fill.odb ECO_RETRY_DB=$(1)/route_retry.odb \
+	    ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(2) \
+	    openroad -exit -no_init -threads 8 flow/scripts/top_eco_route.tcl \
+	    > $(TOP_WORK)/logs/asap7/spu_top/$(2)/6_0_eco_route$$attempt.log 2>&1 || exit 1; \
+	done; \
+	if [ -f $(1)/route_retry.odb ]; then echo "top ECO $(2): the route still stops on DRT-1231 after three sessions"; exit 1; fi; \
+	rm -f $(1)/route_input.odb; test -f $(1)/6_1_fill.odb
+endef
+
 flow-top-eco1:
 	mkdir -p $(TOP_ECO1_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco1 $(TOP_WORK)/logs/asap7/spu_top/eco1
+	rm -f $(TOP_ECO1_RESULTS)/6_1_fill.odb $(TOP_ECO1_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/eco1/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
-	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_OUTPUT_DB=$(TOP_ECO1_RESULTS)/6_1_fill.odb \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_OUTPUT_DB=$(TOP_ECO1_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO1_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO1_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco1 \
 	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco1/6_0_eco.log 2>&1
+	$(call top_eco_retries,$(TOP_ECO1_RESULTS),eco1)
 	cp $(TOP_ECO1_RESULTS)/6_1_fill.sdc $(TOP_ECO1_RESULTS)/6_final.sdc
 	$(TOP_DO) FLOW_VARIANT=eco1 do-6_report
 
 flow-top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco $(TOP_WORK)/logs/asap7/spu_top/eco
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/eco/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_ECO1_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
 	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_RETRY_DB=$(TOP_ECO_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco \
 	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco/6_0_eco.log 2>&1
+	$(call top_eco_retries,$(TOP_ECO_RESULTS),eco)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_DO) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -7,7 +7,8 @@
 #
 # Environment: ECO_INPUT_DB, ECO_SPEF (one file, read for every corner), ECO_SDC,
 # ECO_SLICE_LIBS (folder of spu_slice_WC/TC/BC.lib), ECO_OUTPUT_DB,
-# ECO_OUTPUT_SDC, ECO_REPORT_DIR; optional ECO_SETUP_MARGIN_PS (default 25),
+# ECO_OUTPUT_SDC, ECO_RETRY_DB (where a stopped detailed route is written for
+# flow/scripts/top_eco_route.tcl), ECO_REPORT_DIR; optional ECO_SETUP_MARGIN_PS (default 25),
 # ECO_HOLD_MARGIN_PS (default 20), ECO_SLEW_MARGIN (percent, default 15),
 # ECO_LEAF_SLEW_PS (default 55), ECO_REROUTE (changed or all, default changed),
 # ECO_PORT_ARRIVAL_PS (default 550) and ECO_SLICE_PIN_PS (default 265).
@@ -454,6 +455,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
   branch_report "branches after pass $pass" [measured_groups] $target
 }
 puts "top_eco: $removed delay cells taken out of the register branches, $buffers_added buffers added"
+# The balance is judged at SS alone; each branch's mean at FF (midway between
+# early and late, as the port budgets count) is printed for the record.
+set fast_groups {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict lappend fast_groups [[branch_input [[sta::sta_to_db_pin $pin] getNet]] getInst] [dict get $corners FF]
+}
+dict for {inst times} $fast_groups {
+  puts [format "top_eco: branch %s, %d registers, mean %.1f ps at FF" [$inst getName] [llength $times] [expr {[mean_of $times] * 1e12}]]
+}
 # The port budgets count from the registers' mean arrival, which the balance moved.
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -614,45 +624,30 @@ dict for {name net} $reroute {
   }
 }
 puts "top_eco: [llength $changed_cells] cells new, moved or resized; [dict size $reroute] nets to route, $destroyed wires taken out"
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clock nets keep to M4 and above, as in the flow's own global route (the
+# platform's fastroute.tcl, MIN_CLK_ROUTING_LAYER = M4), and as the estimate of
+# the new clock nets assumes (set_wire_rc -clock -layer M5). Run 20's second
+# round let them onto M2 and M3: its full route put the trunk's long nets there
+# (clock_west_clk 100.9 um on M2, against 102.7 um on M4 in the first route),
+# the slices' clock pins came 57 ps later at SS than the repairs had assumed,
+# and hold at FF missed by 39 ps.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 # On run 14 a fresh global route with ten congestion iterations ended with 982
 # overflowing M6 edges along the margins (the first route had none after its
 # incremental repairs). It gets more iterations here, and what overflow is left
-# goes on to the detailed router, whose violations stop this script below.
+# goes on to the detailed router, whose violations stop the routing script.
 global_route -congestion_iterations 50 -congestion_report_file $::env(ECO_REPORT_DIR)/congestion_eco.rpt \
   -allow_congestion -verbose
-# A partial route can stop on DRT-1231 (no access point for a pin of a kept
-# cell), as the second round on run 18 did. Every signal wire is then taken out
-# and the whole top routed again on the same global routes.
-if {[catch {detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  if {[dict size $reroute] == [llength [$block getNets]] || [env_or ECO_REROUTE changed] eq "all"} {
-    error $message
-  }
-  puts "top_eco: partial route stopped ($message); every signal wire is taken out"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-}
 
-# FILL AND SUPPLIES
-filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
-global_connect
-check_placement
-
-# RESULT
-write_db $::env(ECO_OUTPUT_DB)
+# The constraints as the repairs left them; routing changes none of them.
 write_sdc -no_timestamp $::env(ECO_OUTPUT_SDC)
 
-set violations [drt::detailed_route_num_drvs]
-puts "top_eco: $violations routing violations"
-if {$violations > 0} {
-  error "top_eco: detailed routing left $violations violations"
-}
+# DETAILED ROUTING, FILL AND RESULT (flow/scripts/top_eco_route.tcl), in this
+# session first. If the router stops on DRT-1231, that script takes out the
+# named pins' nets and their neighbours' too and writes the database for a
+# session of its own (see flow/flow.mk).
+set ::eco_route_in_session 1
+source [file join [file dirname [info script]] top_eco_route.tcl]
