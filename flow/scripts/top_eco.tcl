@@ -11,7 +11,8 @@
 # flow/scripts/top_eco_route.tcl), ECO_REPORT_DIR; optional ECO_SETUP_MARGIN_PS (default 25),
 # ECO_HOLD_MARGIN_PS (default 20), ECO_SLEW_MARGIN (percent, default 15),
 # ECO_LEAF_SLEW_PS (default 55), ECO_REROUTE (changed or all, default changed),
-# ECO_PORT_ARRIVAL_PS (default 550) and ECO_SLICE_PIN_PS (default 265).
+# ECO_PORT_ARRIVAL_PS (default 550), ECO_SLICE_PIN_PS (default 265) and
+# ECO_SLICE_RING_PIN_PS (default 360).
 
 # LIBRARIES
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -375,7 +376,9 @@ foreach pin [get_pins u_slice*/clk] {
   set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   set count [expr {int(round(($pin_target - $arrival) / 18e-12))}]
   if {$count < 1} continue
-  if {$leaf eq "NULL" || ![string match clock_leaf* [[$leaf getInst] getName]]} {
+  # a trunk leaf, or the last of the buffers that an earlier round put behind it
+  if {$leaf eq "NULL" || !([string match clock_leaf* [[$leaf getInst] getName]]
+                           || [string match clock_topeco_delay* [[$leaf getInst] getName]])} {
     error "top_eco: [get_full_name $pin] is not driven by a trunk leaf"
   }
   # behind the leaf buffer, so that the trunk's long net keeps its extraction
@@ -385,11 +388,51 @@ foreach pin [get_pins u_slice*/clk] {
   puts [format "top_eco: %s at %.1f ps late, %d buffers behind %s" [get_full_name $pin] [expr {$arrival * 1e12}] \
     $count [[$leaf getInst] getName]]
 }
+# SLICES' RING CLOCK PINS
+# The ring clock reaches the slices' ring flops 110 to 114 ps after their pin
+# (flat clock report of run 20 at SS), the top's own ring registers came at
+# 471.8 to 504.2 ps late at SS, and the slices' ring flops at 376.8 to 380.6 ps:
+# 127.6 ps of skew in a slice instance's group, against the limit of 100. Each
+# slice's ring pin gets BUFx12f behind its ring leaf, as its clk pin does, up to
+# ECO_SLICE_RING_PIN_PS (360 ps late at SS), which puts the slices' ring flops
+# at about 470 ps.
+set ring_target [expr {[env_or ECO_SLICE_RING_PIN_PS 360.0] * 1e-12}]
+proc ring_late_arrival {pin} {
+  sta::worst_slack_cmd max
+  set origin [get_property [sta::get_port_pin [get_ports ring_clk]] arrival_max_rise]
+  expr {([get_property $pin arrival_max_rise] - $origin) * 1e-12}
+}
+# A BUFx12f behind another adds about 13.5 ps (run 20's second round), so the
+# pins are measured again after each pass, up to three.
+set ring_report [lmap pin [get_pins u_slice*/ring_clk] { format %.1f [expr {[ring_late_arrival $pin] * 1e12}] }]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set ring_nets {}
+  foreach pin [get_pins u_slice*/ring_clk] {
+    set arrival [ring_late_arrival $pin]
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set count [expr {int(round(($ring_target - $arrival) / 13.5e-12))}]
+    if {$count < 1} continue
+    if {$leaf eq "NULL" || !([string match ring_clock_leaf* [[$leaf getInst] getName]]
+                             || [string match clock_topeco_delay* [[$leaf getInst] getName]])} {
+      error "top_eco: [get_full_name $pin] is not driven by a ring trunk leaf"
+    }
+    lappend ring_nets {*}[delay_ahead [sta::sta_to_db_pin $pin] $count [[$leaf getInst] getLocation] $pin_master]
+    puts [format "top_eco: pass %d, %s at %.1f ps late, %d buffers behind %s" $pass [get_full_name $pin] \
+      [expr {$arrival * 1e12}] $count [[$leaf getInst] getName]]
+  }
+  if {![llength $ring_nets]} break
+  foreach name [lsort -unique $ring_nets] {
+    est::estimate_parasitic_net [get_nets [string map {\\ {}} $name]]
+  }
+  lappend branch_nets {*}$ring_nets
+}
 foreach name [lsort -unique $branch_nets] {
   est::estimate_parasitic_net [get_nets [string map {\\ {}} $name]]
 }
 puts "top_eco: slices' clock pins before at $pin_report ps, after at\
   [lmap pin [get_pins u_slice*/clk] { format %.1f [expr {[late_arrival $pin] * 1e12}] }] ps (late, SS)"
+puts "top_eco: slices' ring clock pins before at $ring_report ps, after at\
+  [lmap pin [get_pins u_slice*/ring_clk] { format %.1f [expr {[ring_late_arrival $pin] * 1e12}] }] ps (late, SS)"
 
 branch_report "branches before" [measured_groups] $target
 set removed 0
@@ -458,8 +501,9 @@ puts "top_eco: $removed delay cells taken out of the register branches, $buffers
 # The balance is judged at SS alone; each branch's mean at FF (midway between
 # early and late, as the port budgets count) is printed for the record.
 set fast_groups {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  dict lappend fast_groups [[branch_input [[sta::sta_to_db_pin $pin] getNet]] getInst] [dict get $corners FF]
+# (at the script's level: the loop's names must not take ::corners)
+dict for {fast_pin pin_corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict lappend fast_groups [[branch_input [[sta::sta_to_db_pin $fast_pin] getNet]] getInst] [dict get $pin_corners FF]
 }
 dict for {inst times} $fast_groups {
   puts [format "top_eco: branch %s, %d registers, mean %.1f ps at FF" [$inst getName] [llength $times] [expr {[mean_of $times] * 1e12}]]
