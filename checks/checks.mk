@@ -28,9 +28,9 @@ checks_log = > $(1) 2>&1 || { cat $(1); exit 1; }; cat $(1)
 CHECK_CORNERS = SS FF
 CHECK_MODES = func shift
 
-.PHONY: checks checks-clock checks-flat checks-shares checks-scan checks-xcheck checks-slew checks-bad
+.PHONY: checks checks-clock checks-flat checks-shares checks-scan checks-xcheck checks-slew checks-drc checks-bad
 
-checks: checks-clock checks-flat checks-shares checks-scan checks-xcheck checks-slew
+checks: checks-clock checks-flat checks-shares checks-scan checks-xcheck checks-slew checks-drc
 
 # CLOCK REPORT
 checks-clock:
@@ -105,11 +105,28 @@ checks-slew:
 	    $(call checks_log,$(CHECKS_OUT)/slew/spu_top_$${mode}_$$corner.log); \
 	done; done
 
+# DRC ON THE SLICES' SRAM PINS
+# Stands in for sign-off's drc on rule M4.W.3 at the top (checks/drc_nested_macros.py):
+# every marker must lie on an M4 supply pin of an SRAM inside a slice instance.
+# It reads the markers of the last whole sign-off run of the top.
+CHECKS_SIGNOFF ?= build/signoff
+DRC_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
+DRC_MACRO_ARGS = $(foreach m,$(DRC_MACROS),--macro $(m) --lef $(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+checks-drc:
+	mkdir -p $(CHECKS_OUT)/drc
+	$(CHECKS_PYTHON) checks/drc_nested_macros.py --violations $(CHECKS_SIGNOFF)/spu_top/drc/violations.txt \
+	  --rule M4.W.3 --top-def $(CHECKS_TOP)/6_final.def --block spu_slice --block-def $(CHECKS_SLICE)/6_final.def \
+	  $(DRC_MACRO_ARGS) $(call checks_log,$(CHECKS_OUT)/drc/spu_top.log)
+
 # BAD INPUTS
 # Every check must fail on its planted fault or missing input. These run on the
 # slice's placed database and synthesized netlists, so they need no routed layout.
 CHECKS_BAD = $(CHECKS_OUT)/bad
 SLICE_PLACED_DB ?= build/flow/spu_slice/results/asap7/spu_slice/base/3_3_place_gp.odb
+
+DRC_BAD = tests/cases/checks/drc_nested
+DRC_BAD_ARGS = --rule M4.W.3 --top-def $(DRC_BAD)/top.def --block spu_slice --block-def $(DRC_BAD)/block.def \
+  --macro fakeram_256x64 --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 checks-bad:
 	mkdir -p $(CHECKS_BAD)
@@ -144,4 +161,9 @@ checks-bad:
 	! SLEW_SDC=tests/cases/checks/slice_clock_slew.sdc SLEW_MODE=func SLEW_CORNER=SS SLEW_DB=$(SLICE_PLACED_DB) \
 	  SLEW_SPEF=none $(CHECKS_OPENROAD) checks/clock_slew.tcl > $(CHECKS_BAD)/clock_slew.log 2>&1
 	grep -q "exceed their clock-path slew limit" $(CHECKS_BAD)/clock_slew.log
+	$(CHECKS_PYTHON) checks/drc_nested_macros.py $(DRC_BAD_ARGS) --violations tests/cases/checks/drc_nested/good.txt \
+	  > $(CHECKS_BAD)/drc_nested_good.log 2>&1
+	! $(CHECKS_PYTHON) checks/drc_nested_macros.py $(DRC_BAD_ARGS) --violations tests/cases/checks/drc_nested/bad.txt \
+	  > $(CHECKS_BAD)/drc_nested.log 2>&1
+	grep -q "lie off the SRAMs' supply pins" $(CHECKS_BAD)/drc_nested.log
 	@echo "checks-bad: every check failed on its bad input"

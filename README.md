@@ -61,6 +61,14 @@ to GDS, redoing a stage only when the content of its inputs has changed (`flow/s
 keeps a digest a stage), then runs `signoff run` whole on each level and the own checks in
 `checks/`, and fails if any of them fails. Only SIGNOFF PASS is signed off.
 
+Where the sign-off command cannot serve the design, the item stays open with a `tool:` row in
+`signoff/pending`, and an own check stands in. One such item is open: at the top, drc reads the
+metal inside the SRAMs that sit in the slices, which it leaves out at the slice as the kit's black
+boxes, so the slice grid's via pads on the SRAMs' M4 supply pins break rule M4.W.3 there.
+`checks/drc_nested_macros.py` (`make -f checks/checks.mk checks-drc`, after a whole sign-off run of
+the top) stands in: it fails unless every marker of that rule lies on an SRAM supply pin in a
+slice instance.
+
 ## RTL freeze
 
 The RTL was frozen at commit 81bf239 (the ring reset in stages of its own, called for by the top's
