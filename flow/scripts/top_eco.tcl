@@ -327,9 +327,15 @@ set fine_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set branch_nets {}
 set added 0
 set buffers_added 0
+# A name that the database held when the script began is never used again: a
+# delay cell taken out of a chain frees its name, and a new buffer of the same
+# master under that name would be locked where it stands when the placement is
+# legalized (on run 21's second round it was left on top of a clock gate, and
+# the placer's check stopped the round on DPL-0033).
 proc new_delay_name {} {
-  global added block
-  while {[$block findInst clock_topeco_delay$added] ne "NULL" || [$block findNet clock_topeco_delay${added}_clk] ne "NULL"} {
+  global added block before
+  while {[$block findInst clock_topeco_delay$added] ne "NULL" || [$block findNet clock_topeco_delay${added}_clk] ne "NULL"
+         || [dict exists $before clock_topeco_delay$added]} {
     incr added
   }
   set name clock_topeco_delay$added
