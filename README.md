@@ -36,12 +36,12 @@ in `runs/slice_rebuild.rst`); the top does not yet.
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
 | top global route | no overflow | 0 edges over, spacing rule on 45 trunk nets; after its repair setup +0.01 ps, hold +9.8 ps (estimated, 10 ps margin) | run 20, `runs/top_run20.rst` |
-| top routing, DRC, LVS | clean | run 20: 0 router violations after detailed route and after the first ECO round; the second round's full route reported 1,106 violations from its 5th pass to its 64th (see `runs/top_run20.rst`); sign-off routing and lvs pass; drc fails on rule M4.W.3 (3,429 markers in the 740 windows drawn; open) | sign-off (`build/signoff/spu_top`, clean clone), run 20 |
-| top setup / hold | 0 | run 20: setup met at SS, TT and FF in both modes; hold met at SS and TT, -39.0 ps at FF in both modes (806 endpoints, the fill pads into the slices; open); slew 22 pins over at SS (open), capacitance, clock-pin slew and port-register skew met | sign-off, run 20 (`build/signoff/spu_top`, `runs/top_run20.rst`); earlier runs in `runs/top_run18_eco.rst` |
-| top IR drop | 2% | run 20: VSS 2.08% (open, 14.5 mV at u_slice6), VDD passes; run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 20 and run 14 |
-| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 20 at SS: slice flops 539.5 to 596.1 ps, SRAM pins 517.6 to 575.5 ps, top flops 492.4 to 592.5 ps; skew 100.2 to 103.7 ps a slice instance with the top's registers, 100.2 ps for the top alone (open); at FF top flops 312.0 to 463.0 ps, skew 151.0 ps (open); ring_clk skew up to 127.6 ps (open: the top's ring registers 471.8 to 504.2 ps, the slices' 376.8 to 380.6 ps); port registers mean 572.7 ps at SS (309 outside 550 +/- 30 ps) and 421.6 ps at FF (all outside 478 +/- 30 ps; open) | `checks/clock_report.tcl`, flat on run 20 (`build/checks/clock` on the clean clone) |
-| flat timing, both modes, SS and FF | 0 | run 20: func SS setup -9.4 ps (fill station south 1's reset into slice 3), hold -39.0 ps; func FF hold -45.5 ps; shift SS setup met, hold -39.0 ps; shift FF hold -43.4 ps; the `done` ports of slices 3 and 7 over their reduction budget (821.7 and 838.2 ps of 640; open) | `checks/flat_timing.tcl` on run 20 |
-| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | 9.97%, 18.98%, 82.45% | `checks/cell_shares.tcl`, run 20 after its second ECO round |
+| top routing, DRC, LVS | clean | run 21: 0 router violations after each ECO round (the second finished in a routing session of its own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,401 markers in the 740 windows drawn, all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in and passes) | sign-off (`build/signoff/spu_top`, clean clone), run 21 (`runs/top_run21.rst`) |
+| top setup / hold | 0 | run 21: sign-off slack passes at SS, TT and FF in both modes (setup +17.3 ps, hold +8.6 ps at worst); slew 8 pins over at SS, outputs of fill stations 1, worst 0.364 ns against 0.32 (open); capacitance, clock-pin slew and port-register skew met | sign-off, run 21 (`build/signoff/spu_top`, `runs/top_run21.rst`); run 20 in `runs/top_run20.rst` |
+| top IR drop | 2% | runs 20 and 21: VSS 2.08% (open, 14.5 mV at u_slice6), VDD 1.93%; run 14: 1.22% VDD, 1.18% VSS | sign-off ir, runs 21, 20 and 14 |
+| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 21 at SS: slice flops 492.5 to 560.2 ps, SRAM pins 470.6 to 539.6 ps, top flops 500.9 to 566.6 ps; skew 74.7 to 96.1 ps a slice instance with the top's registers; ring_clk skew 36.8 to 56.4 ps; port registers mean 548.7 ps, none outside 550 +/- 30 ps: all met. At FF: top flops 308.0 to 426.6 ps, skew 118.7 ps (open); ring_clk met; port registers mean 381.8 ps, all outside 478 +/- 30 ps (open) | `checks/clock_report.tcl`, flat on run 21 (`build/checks/clock` on the clean clone) |
+| flat timing, both modes, SS and FF | 0 | run 21: func SS setup +17.3 ps, hold +20.3 ps; func FF hold +2.0 ps; shift SS and FF met; the `done` ports of slices 3 and 7 over their reduction budget (770.7 and 774.9 ps of 640; open) | `checks/flat_timing.tcl` on run 21 |
+| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | 10.04% (open: 824.1 um2 of hold buffers), 19.01%, 82.46% | `checks/cell_shares.tcl`, run 21 after its second ECO round |
 
 ## Running
 
@@ -101,22 +101,25 @@ followed, each with its report:
 - The slice signs off: its rebuild from the committed RTL and flow on a clean clone ends SIGNOFF
   PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
   the limit) pass with little room.
-- The top does not sign off. Run 20 (`runs/top_run20.rst`), built by `make` on a clean clone with
-  the new trunk and both ECO rounds, passes setup at every corner and mode, equiv, rtl, lvs,
-  routing, capacitance, clock-pin slew and port-register skew, and its hold-buffer share (9.97%).
-  Its sign-off fails on hold at FF (-39.0 ps, the fill pads into the slices), slew (22 pins at SS),
-  VSS drop (2.08%), DRC rule M4.W.3 (3,429 markers: M4 vertical width an even multiple of its
-  minimum, not yet traced) and the record of figures (runs/signoff.csv holds run 14's); each has
-  its row in `signoff/pending`, with the mutant score (80%).
-- The own clock report fails on run 20: skew over both levels 100.2 to 103.7 ps at SS and 151.0 ps
-  at FF, `ring_clk` skew up to 127.6 ps, and the port registers off the agreed 550 ps (mean 572.7
-  ps at SS) and 478 ps (421.6 ps at FF). The ECO balances the register branches at SS only, and
-  the second round's full route moved the arrivals it had balanced. Flat timing fails on func SS
-  setup (-9.4 ps) and hold (-39.0 ps).
-- The ECO's fallback after DRT-1231 routes the whole top again in the same session; on run 20 the
-  router's count then stood at 1,106 from its 5th pass to its 64th, the stage stopped on it, and
-  sign-off's routing check, which passed, was run on the database that it had written. The
-  fallback should route in a session of its own. The first ECO round's stamp on the clean clone
-  comes from commit eff351e's script, so a later `make` runs both rounds again.
+- The top does not sign off. Run 21 (`runs/top_run21.rst`), its two ECO rounds made again on the
+  clean clone with the clock nets kept to M4 and above, ends `SIGNOFF OPEN`: every check that
+  fails is on the pending list. Setup and hold pass at every corner and mode, with equiv, rtl,
+  lvs, routing, capacitance, clock-pin slew and port-register skew. Open: slew on 8 pins at SS
+  (outputs of fill stations 1), VSS drop 2.08% (the top's grid near the slices' centres, found
+  but not changed), DRC rule M4.W.3 (a `tool:` row: all markers lie on the slices' SRAM supply
+  pins, which the command leaves out at the slice and reads at the top), the record of figures
+  (runs/signoff.csv holds run 14's) and the mutant score (80%, the same six survivors).
+- The own clock report passes at SS on run 21 (skew at most 96.1 ps, `ring_clk` at most 56.4 ps,
+  port registers at 548.7 ps) and fails at FF: the top's registers spread over 118.7 ps and the
+  port registers sit at 381.8 ps against the agreed 478 ps. The ECO balances the branches at SS;
+  at FF the branches whose delay is mostly cells (the fill pads) keep less of it than those fed
+  by long trunk wires, and no cell kind keeps more than about 0.68 of its slow delay. The agreed
+  fast-corner figure came from the first routed tree (run 13) and is not reachable by this tree
+  with 550 ps at SS.
+- Flat timing fails only on the reduction budget: the `done` ports of slices 3 and 7 use 770.7
+  and 774.9 ps of their 640 ps. The hold-buffer share of the top is 10.04% (limit under 10%).
+- The second ECO round was run at commit 5482ce3 by `make -f flow/flow.mk flow-top-eco`, after
+  its first run stopped on DPL-0033 (a reused cell name); the first round's stamp holds commit
+  fe3416b's script, so a later `make` runs both rounds again.
 - The tree stage balances by the placement estimate, which put the routed trunk 62 ps late; the
   ECO corrects it afterwards.
