@@ -172,7 +172,8 @@ Sign-off
 pending rows as committed after run 20 less the one for hold (the flow's view above met hold), the
 slice's sign-off being the one recorded in ``runs/slice_rebuild.rst``. It ended ``SIGNOFF OPEN
 spu_top (not signed off): 24 passed; open: mutants, ir, drc, electrical, record``: everything that
-failed is on the pending list.
+failed is on the pending list. The rows' texts were brought to run 21's figures after the run,
+under the same keys.
 
 =================================  =================================================================
 check                              run 21
@@ -209,6 +210,10 @@ clean clone, then ``make -f checks/checks.mk checks-drc`` after sign-off:
 - Cell shares: hold buffers 10.04% of cell area (824.1 um2; limit under 10%): fails. SLVT 19.01%
   of cells, utilization 82.46%.
 - Scan shift: all 106 top chains and the slice's 13 shift their full length.
+- Reset X check: passes on the synthesized and the routed netlists of both levels. Clock slew:
+  the SDC sets no clock-path slew limit, so there is nothing to measure (8 sessions, all pass).
+- ``make -k`` ended with status 2: the clock report, flat timing and cell shares fail, the
+  others pass.
 - DRC on the SRAM pins (``checks/drc_nested_macros.py``): all 3,401 markers of rule M4.W.3 lie on
   the supply pins of 59 SRAM instances; passes.
 
