@@ -14,7 +14,9 @@
 # ECO_PORT_ARRIVAL_PS (default 550), ECO_SLICE_PIN_PS (default 265),
 # ECO_SLICE_RING_PIN_PS (default 360), ECO_HOLD_RECOVER_PS (default 0: no hold
 # buffer is taken out), ECO_HOLD_RECOVER_FLOOR_PS (default 25),
-# ECO_HOLD_RECOVER_SPAN_UM (default 10) and ECO_LONG_NET_SLEW_PS (default 320).
+# ECO_HOLD_RECOVER_SPAN_UM (default 10), ECO_LONG_NET_SLEW_PS (default 320),
+# ECO_LONG_NET_UPSIZE (default 0: long nets are buffered half way) and
+# ECO_STATION_HOLD_EXTRA_PS (default 0).
 
 # LIBRARIES
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -485,7 +487,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
         incr taken
       }
     } else {
-      set put [expr {int(round(-$late / 23e-12))}]
+      # A buffer goes in only where the branch is at least three quarters of
+      # a buffer early: on run 23 two branches 12.1 and 14.5 ps early each
+      # took one, came 8 to 10 ps late, and their latest registers then stood
+      # 101.4 ps after slice 3's earliest SRAM clock pin (the limit is 100).
+      set put [expr {int(floor(-$late / 23e-12 + 0.25))}]
       if {$put > 0} {
         lappend branch_nets {*}[delay_ahead $input $put]
       }
@@ -681,14 +687,6 @@ if {$recover_ps > 0} {
   }
 }
 
-# The estimator is set up again over the new nets, since the resizer refuses a
-# state in which nets were made after it (EST-0104 on run 18's second round).
-estimate_parasitics -placement
-read_parasitics
-foreach net [lsort -unique $split_nets] {
-  est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
-}
-report_figures split
 
 # LONG NETS
 # repair_design judges a net by its own placement estimate. On run 14 it passed
@@ -702,6 +700,23 @@ report_figures split
 # again. With ECO_LONG_NET_SLEW_PS below the library's 320 ps, a net is judged
 # against that figure here, so that such nets are buffered too.
 set long_limit [env_or ECO_LONG_NET_SLEW_PS 320.0]
+# the nets that miss the limits as loaded (the libraries' own), before the
+# tighter figure, which also reaches the slices' pins and the ports, where the
+# libraries set none
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] ne "NULL"} {
+      dict set nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+  }
+  return $nets
+}
+set violator_nets [slew_violator_nets]
 if {$long_limit < 320.0} {
   set_max_transition $long_limit [current_design]
 }
@@ -709,23 +724,135 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -no_line_splits
 set slew_report [sta::redirect_string_end]
 if {$long_limit < 320.0} {
-  # the libraries' own limit again (set_max_transition has no undo)
-  set_max_transition 320.0 [current_design]
+  # set_max_transition has no undo; a figure far above any slew leaves the
+  # libraries' own limits to rule again. Run 23 set 320 ps here instead, which
+  # gave the slices' pins and the ports a limit that no library sets, and the
+  # repairs then buffered nets over the slices.
+  set_max_transition 1e6 [current_design]
 }
+set upsize_mode [env_or ECO_LONG_NET_UPSIZE 0]
 set long_nets {}
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+set port_pins 0
+set slice_pins 0
+set slice_worst 0.0
+set slice_worst_pin ""
+foreach {line pin_name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} {
-    puts "top_eco: slew pin $pin_name not found"
+    if {[llength [get_ports -quiet $pin_name]] == 1} {
+      incr port_pins
+    } else {
+      puts "top_eco: slew pin $pin_name not found"
+    }
     continue
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
+  set db_pin [sta::sta_to_db_pin $pin]
+  # In this mode a pin is judged only where a library sets a limit: the slices'
+  # pins have none in the slice's Liberty view.
+  if {$upsize_mode && [[[$db_pin getInst] getMaster] isBlock]} {
+    incr slice_pins
+    if {$slew > $slice_worst} {
+      set slice_worst $slew
+      set slice_worst_pin $pin_name
+    }
+    continue
+  }
+  set net [$db_pin getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  dict set long_nets [$net getName] $net
+  if {![dict exists $long_nets [$net getName]] || [lindex [dict get $long_nets [$net getName]] 1] < $slew} {
+    dict set long_nets [$net getName] [list $net $slew]
+  }
 }
+if {$upsize_mode} {
+  puts [format "top_eco: %d pins over %.0f ps: %d nets at pins of top cells, %d slice pins (worst %s, %.1f ps), %d ports" \
+    [llength [regexp -all -inline -line {\(VIOLATED\)} $slew_report]] $long_limit [dict size $long_nets] $slice_pins \
+    $slice_worst_pin $slice_worst $port_pins]
+}
+
+# With ECO_LONG_NET_UPSIZE = 1, a long net is mended where it starts, and no
+# cell goes out along it. On run 23 the third round put a buffer half way along
+# each of 461 such nets; for the nets that cross the slices that place lay over
+# a slice, the legalization moved those buffers, and the repairs' own, to the
+# nearest free sites in a channel (nine BUFx16f together between slices 5 and
+# 6), and sign-off read 14 pins over the limit where run 21 had read 8. Two of
+# the nets were constant (tie cells for slice 2's slice_id bits). Now a net is
+# taken where a pin of a top cell sees more than the figure (the slices' own
+# pins, which no library limits, are counted apart); an inverter, buffer or
+# flip-flop that drives it takes the smallest size of its kind with at least
+# twice its drive; any other top cell, save the largest inverters and buffers,
+# gets a BUFx12f beside it that drives the net; nets from tie cells, from the
+# slices' pins and nets with a port are left, unless they miss the limits as
+# loaded, and are listed. The cells are resized here and the buffers go in
+# after the estimator's set-up below. (A first try of this round judged the
+# slices' pins against the figure too, and stopped on EST-0104.)
+proc stronger_master {name} {
+  set ladders {
+    INV {1 2 3 4 5 6 8 11 13}
+    BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    DFFHQN {1 2 3}
+  }
+  if {![regexp {^(INV|BUF|DFFHQN)x([0-9]+f?)_ASAP7_75t_(R|L|SL)$} $name -> kind size vt]} {
+    return ""
+  }
+  set drive [string trimright $size f]
+  set wanted [expr {$kind eq "DFFHQN" ? 3 : 2 * $drive}]
+  set pick ""
+  foreach step [dict get $ladders $kind] {
+    set strength [string trimright $step f]
+    if {$strength <= $drive} continue
+    set pick $step
+    if {$strength >= $wanted} break
+  }
+  if {$pick eq ""} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster ${kind}x${pick}_ASAP7_75t_$vt]
+  expr {$master eq "NULL" ? "" : $master}
+}
+
 set index 0
-dict for {name net} $long_nets {
+set upsized 0
+set beside 0
+set left {}
+set swaps {}
+set inserts {}
+dict for {name entry} $long_nets {
+  lassign $entry net slew
   set driver [[$net getFirstOutput] getInst]
+  set master_name [[$driver getMaster] getName]
+  if {$upsize_mode} {
+    set block_driven [[$driver getMaster] isBlock]
+    if {[string match TIE* $master_name] || $block_driven || [llength [$net getBTerms]] > 0} {
+      if {![dict exists $violator_nets $name]} {
+        lappend left "$name ([format %.1f $slew] ps, $master_name)"
+        continue
+      }
+    } else {
+      set stronger [stronger_master $master_name]
+      if {$stronger ne ""} {
+        puts [format "top_eco: long net %s, %.1f ps: %s %s to %s" $name $slew [$driver getName] $master_name [$stronger getName]]
+        lappend swaps [list $driver $stronger]
+        incr upsized
+        continue
+      }
+      if {[regexp {^(INV|BUF)x} $master_name]} {
+        lappend left "$name ([format %.1f $slew] ps, $master_name, the largest of its kind)"
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+      }
+      lassign [$driver getLocation] x y
+      puts [format "top_eco: long net %s, %.1f ps: a BUFx12f beside %s (%s), %d loads" $name $slew [$driver getName] \
+        $master_name [llength $loads]]
+      lappend inserts [list BUFx12f_ASAP7_75t_R $loads $x $y]
+      incr beside
+      continue
+    }
+  }
   lassign [far_half $net $driver] moved far_x far_y
   if {[llength $moved] == 0} continue
   set box [$driver getBBox]
@@ -733,14 +860,19 @@ dict for {name net} $long_nets {
   set y [expr {(([$box yMin] + [$box yMax]) / 2 + $far_y) / 2}]
   set loads [lmap iterm $moved { get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
   puts "top_eco: buffering $name, [llength $loads] of [expr {[llength [$net getITerms]] - 1}] loads"
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slewbuf_topeco_$index \
-    -net_name net_slew_topeco_$index
-  incr index
+  lappend inserts [list BUFx6f_ASAP7_75t_R $loads $x $y]
 }
-puts "top_eco: $index long nets buffered"
+foreach swap $swaps {
+  lassign $swap driver stronger
+  $driver swapMaster $stronger
+}
+foreach entry $left {
+  puts "top_eco: long net left as it is: $entry"
+}
+puts "top_eco: [dict size $long_nets] long nets: $upsized drivers upsized, $beside to be buffered beside their driver,\
+  [expr {[llength $inserts] - $beside}] half way, [llength $left] left"
 
-# DONE LINES
+# DONE AND READY LINES
 # Each slice's done port runs to the control block in the strip through a chain
 # of repeaters (BUFx12f and BUFx16f in RVT) and a gate. Flat timing counts the
 # top's part of a slice output path from the mean register arrival against the
@@ -750,9 +882,12 @@ puts "top_eco: $index long nets buffered"
 # In a scratch session on run 21's result, the same cells in SLVT took 172 and
 # 176 ps off those two paths at SS (BUFx24 in SLVT instead gave only 94 and 99).
 # Every slice's done chain, up to and with its first cell that is not a
-# buffer, takes the SLVT flavour of its cells.
+# buffer, takes the SLVT flavour of its cells. On run 23 the ready port of
+# slice 7 then used 707.9 ps of its 640 (the done ports were within), and its
+# line is the same chain of BUFx12f repeaters, so the ready lines are treated
+# alike.
 set done_swaps 0
-foreach pin [get_pins u_slice*/done] {
+foreach pin [get_pins {u_slice*/done u_slice*/ready}] {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {$net ne "NULL"} {
     set next "NULL"
@@ -775,7 +910,26 @@ foreach pin [get_pins u_slice*/done] {
     set net [[$next findITerm Y] getNet]
   }
 }
-puts "top_eco: $done_swaps cells on the slices' done lines in SLVT"
+puts "top_eco: $done_swaps cells on the slices' done and ready lines in SLVT"
+
+# The estimator is set up again over the new nets and cells, since the
+# resizer refuses a state in which the database changed after it (EST-0104 on
+# run 18's second round, and on a first try of this round, whose resized
+# drivers came after the set-up). The long nets' buffers go in after it.
+estimate_parasitics -placement
+read_parasitics
+foreach net [lsort -unique $split_nets] {
+  est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+}
+report_figures split
+foreach insert $inserts {
+  lassign $insert buffer_cell loads x y
+  insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slewbuf_topeco_$index \
+    -net_name net_slew_topeco_$index
+  incr index
+}
+puts "top_eco: $index long nets buffered"
 
 # SLEW AND CAPACITANCE
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -784,7 +938,33 @@ report_figures repaired
 # SETUP, THEN HOLD
 repair_timing -setup -setup_margin $setup_margin -verbose
 report_figures setup
+# The reduction stations' registers capture the slices' red_data. Flat timing
+# of run 23 across both levels read hold at FF 8 ps below sign-off's on those
+# paths (-0.2 ps from u_slice0 into u_red_station0, where sign-off, with the
+# slice's Liberty view, read +7.9 ps at worst), since the view's one arc per
+# port cannot hold the slice's own clock path to each port register. With
+# ECO_STATION_HOLD_EXTRA_PS, those registers' clock pins take that much more
+# hold uncertainty while hold is repaired, and lose it before the constraints
+# are written.
+set station_extra [env_or ECO_STATION_HOLD_EXTRA_PS 0]
+set station_pins {}
+if {$station_extra > 0} {
+  foreach pin [all_registers -clock_pins] {
+    if {[string match u_red_station* [get_full_name $pin]]} {
+      lappend station_pins $pin
+    }
+  }
+  if {![llength $station_pins]} {
+    error "top_eco: no register clock pins in the reduction stations"
+  }
+  # the constraints' own hold uncertainty, which a pin's figure replaces
+  set_clock_uncertainty -hold [expr {10.0 + $station_extra}] $station_pins
+  puts "top_eco: [llength $station_pins] reduction station registers repaired with [expr {$hold_margin + $station_extra}] ps of hold margin"
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
+if {[llength $station_pins]} {
+  unset_clock_uncertainty -hold $station_pins
+}
 report_figures hold
 
 # LEGALIZE
