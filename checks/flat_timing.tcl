@@ -88,6 +88,40 @@ if {[catch {
     }
   }
 
+  # SLEW BEHIND THE SLICE PINS
+  # The slice's Liberty view sets no transition or capacitance limit on its
+  # pins, so neither the top's repairs nor a check of the top with that view
+  # judges the nets between a slice pin and the top. Flat, the cells behind
+  # those pins are the library's, with the library's limits: every pin inside
+  # a slice instance is held to them here, in each mode and corner.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set slew_report [sta::redirect_string_end]
+  set inside {}
+  set parsed 0
+  foreach {line pin_name limit slew} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+    incr parsed
+    if {[string match u_slice* $pin_name]} {
+      lappend inside [list $pin_name $limit $slew]
+    }
+  }
+  set violated [regexp -all -line {\(VIOLATED\)} $slew_report]
+  if {$violated != $parsed} {
+    fail "the slew report holds [expr {$violated - $parsed}] violation lines that this check cannot read"
+  }
+  puts [format "slew %s %s: %d pins over their limit inside the slices (%d in the whole design)" $mode $corner \
+    [llength $inside] $violated]
+  if {[llength $inside]} {
+    set ranked [lsort -real -decreasing -index 2 $inside]
+    foreach entry [lrange $ranked 0 9] {
+      lassign $entry pin_name limit slew
+      puts [format "  %8.1f ps (limit %.1f)  %s" $slew $limit $pin_name]
+    }
+    lassign [lindex $ranked 0] pin_name limit slew
+    fail [format "slew over the limit at %d pins inside the slices in %s at %s, worst %s %.1f ps" \
+      [llength $inside] $mode $corner $pin_name $slew]
+  }
+
   # SLICE PORT BUDGETS
   # The slice SDC gives the outside part of a port path as a share of the period,
   # counted from the mean clock arrival at the slice's registers. Flat, the part
