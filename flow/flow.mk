@@ -266,7 +266,9 @@ build-top: build-slice-views
 # (flow/scripts/top_grid_centre.tcl), which the first round lays.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco2
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco
+# The third round's variant; another name keeps a trial of the round apart.
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/$(TOP_ECO_VARIANT)
 # A detailed route that stops on DRT-1231 is carried on in sessions of its own
 # (flow/scripts/top_eco_route.tcl), up to three, each after the named pins'
 # nets and their neighbours' lost their wires.
@@ -311,17 +313,17 @@ flow-top-eco2:
 # slew in the extraction at its driver, and repairs the reduction stations'
 # hold with 8 ps more margin (see flow/scripts/top_eco.tcl).
 flow-top-eco:
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco $(TOP_WORK)/logs/asap7/spu_top/eco
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/eco/6_0_eco_route*.log
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_ECO2_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO2_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
 	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_HOLD_RECOVER_PS=40 ECO_LONG_NET_SLEW_PS=280 \
 	  ECO_LONG_NET_UPSIZE=1 ECO_STATION_HOLD_EXTRA_PS=8 \
 	  ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO_RESULTS)/route_retry.odb \
-	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco \
-	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco/6_0_eco.log 2>&1
-	$(call top_eco_retries,$(TOP_ECO_RESULTS),eco)
+	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) \
+	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco.log 2>&1
+	$(call top_eco_retries,$(TOP_ECO_RESULTS),$(TOP_ECO_VARIANT))
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_DO) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_DO) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
 flow-top-synth-fresh:
 	$(TOP_DO) clean_synth

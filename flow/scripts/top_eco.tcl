@@ -736,6 +736,7 @@ set port_pins 0
 set slice_pins 0
 set slice_worst 0.0
 set slice_worst_pin ""
+set slice_driven {}
 foreach {line pin_name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} {
@@ -747,15 +748,28 @@ foreach {line pin_name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-
     continue
   }
   set db_pin [sta::sta_to_db_pin $pin]
-  # In this mode a pin is judged only where a library sets a limit: the slices'
-  # pins have none in the slice's Liberty view.
+  # In this mode the slices' pins are judged too, though the slice's Liberty
+  # view sets them no limit: flat timing, with the slice's own cells behind
+  # them, read 47 pins inside slices 2, 3 and 7 over their libraries' limits on
+  # run 23 (568.3 ps at worst, on the cells behind fill inputs) and 509 on run
+  # 24 (6,868 ps at worst, behind slice 4's ring inputs, whose net from slice 3
+  # run 23 had buffered half way). A net that a top cell drives is mended at
+  # its driver below; a net that a slice drives is counted apart, and gets a
+  # chain of repeaters along the margins and the strip if it is long.
   if {$upsize_mode && [[[$db_pin getInst] getMaster] isBlock]} {
-    incr slice_pins
-    if {$slew > $slice_worst} {
-      set slice_worst $slew
-      set slice_worst_pin $pin_name
+    set net [$db_pin getNet]
+    set source [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} {
+      incr slice_pins
+      if {$slew > $slice_worst} {
+        set slice_worst $slew
+        set slice_worst_pin $pin_name
+      }
+      if {$source ne "NULL" && [$net getSigType] ne "CLOCK"} {
+        dict set slice_driven [$net getName] $net
+      }
+      continue
     }
-    continue
   }
   set net [$db_pin getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
@@ -764,7 +778,7 @@ foreach {line pin_name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-
   }
 }
 if {$upsize_mode} {
-  puts [format "top_eco: %d pins over %.0f ps: %d nets at pins of top cells, %d slice pins (worst %s, %.1f ps), %d ports" \
+  puts [format "top_eco: %d pins over %.0f ps: %d nets driven by top cells, %d pins on nets that slices drive (worst %s, %.1f ps), %d ports" \
     [llength [regexp -all -inline -line {\(VIOLATED\)} $slew_report]] $long_limit [dict size $long_nets] $slice_pins \
     $slice_worst_pin $slice_worst $port_pins]
 }
@@ -775,17 +789,18 @@ if {$upsize_mode} {
 # a slice, the legalization moved those buffers, and the repairs' own, to the
 # nearest free sites in a channel (nine BUFx16f together between slices 5 and
 # 6), and sign-off read 14 pins over the limit where run 21 had read 8. Two of
-# the nets were constant (tie cells for slice 2's slice_id bits). Now a net is
-# taken where a pin of a top cell sees more than the figure (the slices' own
-# pins, which no library limits, are counted apart); an inverter, buffer or
+# the nets were constant (tie cells for slice 2's slice_id bits). Now a net
+# that a top cell drives is taken where a pin of a top cell or a slice's input
+# pin sees more than the figure (see above); an inverter, buffer or
 # flip-flop that drives it takes the smallest size of its kind with at least
-# twice its drive; any other top cell, save the largest inverters and buffers,
+# twice its drive, and more where the slew is over 500 ps (the slew over 250
+# ps times its drive), or the largest; any other top cell, save the largest inverters and buffers,
 # gets a BUFx12f beside it that drives the net; nets from tie cells, from the
 # slices' pins and nets with a port are left, unless they miss the limits as
 # loaded, and are listed. The cells are resized here and the buffers go in
 # after the estimator's set-up below. (A first try of this round judged the
 # slices' pins against the figure too, and stopped on EST-0104.)
-proc stronger_master {name} {
+proc stronger_master {name {ratio 2.0}} {
   set ladders {
     INV {1 2 3 4 5 6 8 11 13}
     BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
@@ -795,7 +810,7 @@ proc stronger_master {name} {
     return ""
   }
   set drive [string trimright $size f]
-  set wanted [expr {$kind eq "DFFHQN" ? 3 : 2 * $drive}]
+  set wanted [expr {$kind eq "DFFHQN" ? 3 : $drive * max(2.0, $ratio)}]
   set pick ""
   foreach step [dict get $ladders $kind] {
     set strength [string trimright $step f]
@@ -828,7 +843,7 @@ dict for {name entry} $long_nets {
         continue
       }
     } else {
-      set stronger [stronger_master $master_name]
+      set stronger [stronger_master $master_name [expr {$slew / 250.0}]]
       if {$stronger ne ""} {
         puts [format "top_eco: long net %s, %.1f ps: %s %s to %s" $name $slew [$driver getName] $master_name [$stronger getName]]
         lappend swaps [list $driver $stronger]
@@ -871,6 +886,152 @@ foreach entry $left {
 }
 puts "top_eco: [dict size $long_nets] long nets: $upsized drivers upsized, $beside to be buffered beside their driver,\
   [expr {[llength $inserts] - $beside}] half way, [llength $left] left"
+
+# SLICE-DRIVEN HOPS
+# A slice drives some long nets itself: the ring from slice 3 (south row, east)
+# to slice 4 (north row, west) runs about 1,000 um from one output to one input,
+# and flat timing of run 24 read 2,797 to 6,868 ps behind slice 4's nine ring
+# inputs. With ECO_LONG_NET_UPSIZE = 1, each net that a slice drives and that
+# the long-net figure caught above, where the way from its driver to its
+# farthest load along the margins and the strip is longer than 400 um, is laid
+# again along that way with a BUFx4f every 100 um, as the scan links are laid
+# in the placement (flow/scripts/top_scan_links.tcl): the repeaters go on the
+# margin's or the strip's middle line, where the legalization finds rows.
+set hops 0
+set hop_cells 0
+if {$upsize_mode && [dict size $slice_driven]} {
+  set units [$block getDbUnitsPerMicron]
+  set array_west 1e18
+  set array_south 1e18
+  set array_north -1e18
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "spu_slice"} continue
+    set box [$inst getBBox]
+    set array_west [expr {min($array_west, [$box xMin] / double($units))}]
+    set array_south [expr {min($array_south, [$box yMin] / double($units))}]
+    set array_north [expr {max($array_north, [$box yMax] / double($units))}]
+  }
+  set core [$block getCoreArea]
+  set spine [expr {([$core xMin] / double($units) + $array_west) / 2}]
+  set track(south) [expr {([$core yMin] / double($units) + $array_south) / 2}]
+  set track(north) [expr {($array_north + [$core yMax] / double($units)) / 2}]
+  set middle [expr {($array_south + $array_north) / 2}]
+  proc hop_region {x y} {
+    if {$x < $::array_west} {
+      return strip
+    }
+    expr {$y < $::middle ? "south" : "north"}
+  }
+  proc hop_route {from to} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set from_region [hop_region $from_x $from_y]
+    set to_region [hop_region $to_x $to_y]
+    set points [list $from]
+    if {$from_region eq $to_region && $from_region eq "strip"} {
+      lappend points [list $::spine $from_y] [list $::spine $to_y]
+    } elseif {$from_region eq $to_region} {
+      lappend points [list $from_x $::track($from_region)] [list $to_x $::track($from_region)]
+    } else {
+      if {$from_region eq "strip"} {
+        lappend points [list $::spine $from_y]
+      } else {
+        lappend points [list $from_x $::track($from_region)] [list $::spine $::track($from_region)]
+      }
+      if {$to_region eq "strip"} {
+        lappend points [list $::spine $to_y]
+      } else {
+        lappend points [list $::spine $::track($to_region)] [list $to_x $::track($to_region)]
+      }
+    }
+    lappend points $to
+    return $points
+  }
+  proc hop_length {points} {
+    set length 0.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+  }
+  # points every step along the way, none nearer its end than the tail
+  proc hop_points {points step tail} {
+    set total [hop_length $points]
+    set result {}
+    set walked 0.0
+    set next $step
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      while {$next <= $walked + $length && $next <= $total - $tail} {
+        set fraction [expr {$length > 0 ? ($next - $walked) / $length : 0.0}]
+        lappend result [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        set next [expr {$next + $step}]
+      }
+      set walked [expr {$walked + $length}]
+    }
+    return $result
+  }
+  proc iterm_um {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / double($::units)}] [expr {$y / double($::units)}]
+  }
+  set hop_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set hop_index 0
+  dict for {name net} $slice_driven {
+    set from [iterm_um [$net getFirstOutput]]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+      puts "top_eco: slice-driven net $name has a port or no load, and is left"
+      continue
+    }
+    # the farthest load along the way
+    set far ""
+    set far_length -1
+    foreach iterm $loads {
+      set length [hop_length [hop_route $from [iterm_um $iterm]]]
+      if {$length > $far_length} {
+        set far_length $length
+        set far [iterm_um $iterm]
+      }
+    }
+    if {$far_length <= 400.0} continue
+    set points [hop_points [hop_route $from $far] 100.0 20.0]
+    set source $net
+    foreach point $points {
+      while {[$block findInst hop_topeco_$hop_index] ne "NULL" || [dict exists $before hop_topeco_$hop_index]
+             || [$block findNet net_hop_topeco_$hop_index] ne "NULL"} {
+        incr hop_index
+      }
+      set repeater [odb::dbInst_create $block $hop_master hop_topeco_$hop_index]
+      lassign $point x y
+      $repeater setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $source
+      set source [odb::dbNet_create $block net_hop_topeco_$hop_index]
+      [$repeater findITerm Y] connect $source
+      lappend split_nets $source
+      incr hop_index
+      incr hop_cells
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $source
+    }
+    lappend split_nets $net
+    incr hops
+    puts [format "top_eco: slice-driven net %s, %.0f um along the margins, %d repeaters" $name $far_length [llength $points]]
+  }
+}
+puts "top_eco: $hops slice-driven nets laid with $hop_cells repeaters, [expr {[dict size $slice_driven] - $hops}] left"
 
 # DONE AND READY LINES
 # Each slice's done port runs to the control block in the strip through a chain
