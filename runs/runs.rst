@@ -76,6 +76,9 @@ top run 22, third   8dd34e0  routed, not    +17.3 (flow)   0         -6.75 FF   
 ECO round                    signed off                              (flow)                  buffers out
 top run 23, third   d3e4d3a  sign-off       +16.5 (flow)   0         +7.9 FF    0       M4.  9.56% hold      ``top_run22.rst``
 ECO round again              (OPEN)                                  (flow)                  buffers
+top run 24, third   19cba75  sign-off       +15.7          0         +10.0 FF   0       M4.  9.71% hold      ``top_run24.rst``
+ECO round, drivers           (OPEN)                                                          buffers
+upsized
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

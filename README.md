@@ -36,12 +36,12 @@ in `runs/slice_rebuild.rst`); the top does not yet.
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
 | top global route | no overflow | 0 edges over, spacing rule on 45 trunk nets; after its repair setup +0.01 ps, hold +9.8 ps (estimated, 10 ps margin) | run 20, `runs/top_run20.rst` |
-| top routing, DRC, LVS | clean | run 23: 0 router violations after the third ECO round (runs 21 and 22: the second and the third round finished in routing sessions of their own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,365 markers in the 740 windows drawn, all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in and passes) | sign-off (`build/signoff/spu_top`, clean clone), run 23 (`runs/top_run22.rst`) |
-| top setup / hold | 0 | run 23: sign-off slack passes at SS, TT and FF in both modes (setup +16.5 ps, hold +7.9 ps at worst); slew 14 pins over at SS and 9 at TT and FF, worst 0.556 ns against 0.32, on nets that the third round's long-net section buffered over the slices and on two constant nets (open; run 21: 8 pins at SS); capacitance, clock-pin slew and port-register skew met | sign-off, run 23 (`build/signoff/spu_top`, `runs/top_run22.rst`); run 21 in `runs/top_run21.rst` |
-| top IR drop | 2% | run 23: VSS 1.83% (12.81 mV at u_slice6), VDD 1.58% (11.06 mV at u_slice2): met, with the M9 centre straps; runs 20 and 21: VSS 2.08%, VDD 1.93%; run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 23 (`runs/top_run22.rst`), runs 21, 20 and 14 |
-| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 23 at SS: slice flops 492.4 to 560.1 ps, SRAM pins 470.5 to 539.5 ps, top flops 502.3 to 571.9 ps; skew 80.0 to 101.4 ps a slice instance with the top's registers, over 100 ps for slices 3, 5 and 7 (101.4, 100.6, 100.9: open; run 21 met at 96.1); ring_clk skew 36.9 to 56.3 ps; port registers mean 548.7 ps, none outside 550 +/- 30 ps. At FF: top flops 309.3 to 425.8 ps, skew 116.6 ps (open); ring_clk met; port registers mean 381.8 ps, all outside 478 +/- 30 ps (open) | `checks/clock_report.tcl`, flat on run 23 (`build/checks/clock` on the clean clone) |
-| flat timing, both modes, SS and FF | 0 | run 23: func SS setup +16.5 ps, hold +20.4 ps; func FF hold -0.2 ps (open: `u_slice0` `red_data[11]` into `u_red_station0`; run 21 +2.0 ps); shift SS and FF met; the `done` ports now within budget (slices 3 and 7 were 770.7 and 774.9 ps of 640 in run 21), the `ready` port of slice 7 over it (707.9 ps of 640; open) | `checks/flat_timing.tcl` on run 23 |
-| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | run 23: 9.56% (795.7 um2 of hold buffers; run 21 10.04%), 19.02%, 82.49%: met | `checks/cell_shares.tcl`, run 23 after its third ECO round |
+| top routing, DRC, LVS | clean | run 24: 0 router violations after the third ECO round, in the round's own session; sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,401 markers, all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in and passes) | sign-off (`build/signoff/spu_top`, clean clone), run 24 (`runs/top_run24.rst`) |
+| top setup / hold | 0 | run 24: sign-off slack passes at SS, TT and FF in both modes (setup +15.7 ps, hold +10.0 ps at FF); slew 2 pins over at SS (0.3457 and 0.3424 ns against 0.32, two fill-station outputs; open), TT and FF pass (run 23: 14 pins at SS, 9 at TT and FF); capacitance, clock-pin slew and port-register skew met | sign-off, run 24 (`build/signoff/spu_top`, `runs/top_run24.rst`); run 23 in `runs/top_run22.rst` |
+| top IR drop | 2% | run 24: VSS 1.83% (12.81 mV at u_slice6): met, with the M9 centre straps (run 23 the same; runs 20 and 21: VSS 2.08%); run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 24 (`runs/top_run24.rst`), runs 23, 21, 20 and 14 |
+| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 24 at SS: slice flops 513.8 to 560.2 ps, SRAM pins 470.5 to 518.2 ps, top flops 501.2 to 567.7 ps; skew 75.8 to 97.2 ps a slice instance with the top's registers: met (run 23: 101.4); ring_clk skew 36.9 to 56.4 ps; port registers mean 548.5 ps, none outside 550 +/- 30 ps. At FF: top flops 309.0 to 425.8 ps, skew 116.7 ps (open); ring_clk met; port registers mean 381.7 ps, all outside 478 +/- 30 ps (open) | `checks/clock_report.tcl`, flat on run 24 (`build/checks/clock` on the clean clone) |
+| flat timing, both modes, SS and FF | 0 | run 24: func SS setup +15.7 ps, hold +20.5 ps; FF hold +4.3 ps (run 23: -0.2); shift met; every slice port group within its budget (`done` of slices 3 and 7 at 622.7 and 619.8 ps of 640; run 23's `ready` overrun gone); slew inside the slices over the libraries' limits at 509 pins at SS and 388 at FF, worst 6,868 ps behind slice 4's ring inputs (open; run 23: 47 pins, 568.3 ps) | `checks/flat_timing.tcl` on run 24 |
+| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | run 24: 9.71% (794.5 um2 of hold buffers in 8,184.8 um2; run 23 9.56% of 8,324.7), 19.29%, 82.45%: met | `checks/cell_shares.tcl`, run 24 after its third ECO round |
 
 ## Running
 
@@ -101,31 +101,32 @@ followed, each with its report:
 - The slice signs off: its rebuild from the committed RTL and flow on a clean clone ends SIGNOFF
   PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
   the limit) pass with little room.
-- The top does not sign off. Run 23 (`runs/top_run22.rst`), a third ECO round on run 21's
-  result, ends `SIGNOFF OPEN` (`signoff run signoff/spu_top.toml`, clean clone: 25 passed; open: mutants, drc, electrical, record): every check that fails is on the pending list. Setup and
-  hold pass at every corner and mode, and the drop analysis now passes (VSS 1.83%, with M9 straps
-  over the slices' centre lines laid at the end of the ECO's route). Open: slew on 14 pins at SS
-  and 9 at TT and FF (worst 0.556 ns; run 21 had 8 pins, at SS only), which the third round's
-  long-net section made by buffering nets half way over the slices and constant nets (the
-  legalization moved those buffers into a channel); DRC rule M4.W.3 (a `tool:` row: all markers
-  lie on the slices' SRAM supply pins, which the command leaves out at the slice and reads at
-  the top); the record of figures (runs/signoff.csv holds run 14's) and the mutant score (80%,
-  the same six survivors).
-- The own clock report fails at SS on run 23 by up to 1.4 ps: two register branches that the
-  third round found 12.1 and 14.5 ps early each took a 22 ps buffer, and the top's latest
-  register now comes at 571.9 ps, 101.4 ps after the earliest SRAM pin of slice 3 (run 21 met
-  at 96.1 ps). At FF it fails as before: the top's registers spread over 116.6 ps and the port
-  registers sit at 381.8 ps against the agreed 478 ps. The ECO balances the branches at SS; at
-  FF the branches whose delay is mostly cells (the fill pads, in LVT delay cells) keep less of
-  it than those fed by long trunk wires. The agreed fast-corner figure came from the first
-  routed tree (run 13) and is not reachable by this tree with 550 ps at SS.
-- Flat timing on run 23 fails on hold at FF by 0.2 ps (`u_slice0` `red_data[11]` into
-  `u_red_station0`; sign-off's slack, with the slice's Liberty view, passes) and on the
-  reduction budget of slice 7's `ready` port (707.9 ps of 640); the `done` ports, over budget on
-  run 21, are within it since their lines are in SLVT. The hold-buffer share of the top is now
-  9.56% (run 21: 10.04%).
+- The top does not sign off. Run 24 (`runs/top_run24.rst`), the third ECO round on run 21's
+  result at commit 19cba75, ends `SIGNOFF OPEN` (`signoff run signoff/spu_top.toml`, clean
+  clone: 25 passed; open: mutants, drc, electrical, record): every check that fails is on the
+  pending list. Setup and hold pass at every corner and mode, and the drop passes (VSS 1.83%).
+  Open: slew on 2 pins at SS (run 23: 14 at SS, 9 at TT and FF); DRC rule M4.W.3 (a `tool:` row:
+  all markers lie on the slices' SRAM supply pins, which the command leaves out at the slice and
+  reads at the top); the record of figures (runs/signoff.csv holds run 14's) and the mutant score
+  (80%, the same six survivors).
+- The slice's Liberty view sets no slew or capacitance limit on its pins, so neither the top's
+  repairs nor sign-off's slew check of the top judge the nets between a slice pin and the top.
+  Flat timing, which reads the slices' own cells with the libraries' limits, fails on that since
+  commit dced408: on run 24 509 pins inside the slices are over their limit at SS and 388 at FF,
+  the worst 6,868 ps behind slice 4's ring inputs (the ring net from slice 3 runs about 1,000 um
+  unbuffered), the others behind the far slices' fill inputs. Commit e02fd65's third round (run 25) also
+  judges those input pins and lays the ring from slice 3 to slice 4 again with repeaters; see
+  `runs/top_run24.rst`. The view itself still sets no limits.
+- The own clock report passes at SS on run 24 (skew 75.8 to 97.2 ps). At FF it fails as before:
+  the top's registers spread over 116.7 ps and the port registers sit at 381.7 ps against the
+  agreed 478 ps. The ECO balances the branches at SS; at FF the branches whose delay is mostly
+  cells (the fill pads, in LVT delay cells) keep less of it than those fed by long trunk wires.
+  The agreed fast-corner figure came from the first routed tree (run 13) and is not reachable by
+  this tree with 550 ps at SS.
+- Flat timing on run 24 meets setup and hold in both modes (FF hold +4.3 ps) and every slice
+  port budget; it fails on the slew item above. The hold-buffer share of the top is 9.71%.
 - The third round was run by `make -f flow/flow.mk flow-top-eco` on the clean clone, from run
-  21's second round (renamed to the variant `eco2`); the stamps of the first two rounds hold
-  older scripts, so a later `make` runs all three rounds again.
+  21's second round (the variant `eco2`); the stamps of the first two rounds hold older scripts,
+  so a later `make` runs all three rounds again.
 - The tree stage balances by the placement estimate, which put the routed trunk 62 ps late; the
   ECO corrects it afterwards.
