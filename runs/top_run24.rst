@@ -28,11 +28,10 @@ round (``flow/scripts/top_eco.tcl``):
 - The reduction stations' registers are repaired with 8 ps more hold margin
   (``ECO_STATION_HOLD_EXTRA_PS``), as a clock uncertainty on their clock pins that is taken off
   before the constraints are written.
-- Resized cells come ahead of the estimator's set-up: a first try of the round resized the
-  drivers after it and stopped on EST-0104 in ``insert_buffer``, a second try in
-  ``repair_design``. Both tries were stopped before routing; an earlier try had also judged the
-  slices' pins and the ports against 320 ps and was stopped when it began to buffer nine ring
-  nets half way.
+- Resized cells come ahead of the estimator's set-up. Three tries of the round stopped before
+  routing: the first judged the slices' pins and the ports against 320 ps and was stopped when it
+  began to buffer nine ring nets half way; the second resized drivers after the set-up and
+  stopped on EST-0104 in ``insert_buffer``, the third on EST-0104 in ``repair_design``.
 
 Run 24
 ------
