@@ -79,6 +79,9 @@ ECO round again              (OPEN)                                  (flow)     
 top run 24, third   19cba75  sign-off       +15.7          0         +10.0 FF   0       M4.  9.71% hold      ``top_run24.rst``
 ECO round, drivers           (OPEN)                                                          buffers
 upsized
+top run 25, slice   e02fd65  sign-off       +16.5          0         +8.3 FF    0       M4.  9.65% hold      ``top_run24.rst``
+pins judged, ring            (OPEN)                                                          buffers
+repeaters
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

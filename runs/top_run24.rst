@@ -146,5 +146,56 @@ slice 3 to slice 4 (about 1,360 um along the south margin, the strip and the nor
 repeaters each). The detailed route stopped on DRT-1231 in its third pass
 (``u_fill_pad0/out_data[157]$_DFF_P_/SI``) and went on in a session of its own.
 
-The route of run 25 was still running in its second session when this record was written, and
-run 25 has no result here yet.
+The route finished in its own session with no violation (25,792, 594, 298, 3 and 0 after its
+passes), and the six M9 straps were added. The flow's extraction of the result, read by the ECO
+script's first section alone: setup +16.51 ps at SS, hold +20.56 / +16.73 / +8.34 ps at SS / TT /
+FF, and no slew or capacitance miss.
+
+Sign-off: ``signoff run signoff/spu_top.toml --out build/signoff/spu_top`` on the clean clone,
+with the pending rows of commit ae50850 (the slew row removed on the strength of the flow's
+extraction), ended ``SIGNOFF OPEN spu_top (not signed off): 26 passed; open: mutants, drc, record``:
+
+=================================  =================================================================
+check                              run 25
+=================================  =================================================================
+slack, both modes, SS / TT / FF    30 of 30 items pass (setup +16.5 ps, hold +8.3 ps at FF)
+electrical                         13 of 13 items pass: no slew or capacitance miss (run 24: 2 pins)
+ir                                 passes, VSS 1.83% (12.81 mV)
+drc                                rule M4.W.3 alone, 3,401 markers, all on the supply pins of 59
+                                   SRAM instances (``checks/drc_nested_macros.py`` passes)
+record                             cell area 8234.3 um2 and setup +0.0165 ns differ from run 14's
+mutants                            24 of 30, the same six survivors
+every other check                  passes
+=================================  =================================================================
+
+Own checks (the same targets as for run 24, clean clone):
+
+- Clock report at SS: fails by up to 0.8 ps. Top flops 503.2 to 571.4 ps (run 24: 501.2 to
+  567.7), slice flops 492.5 to 560.2 ps, SRAM pins 470.6 to 539.6 ps; skew of a slice instance
+  with the top's registers 79.4 to 100.8 ps, over 100 ps for slices 3 and 7 (100.8 and 100.3 ps;
+  slice 5 reads 100.0 and fails on the unrounded figure); ``ring_clk`` 36.9 to 56.3 ps; port
+  registers mean 548.7 ps, none outside 550 +/- 30 ps. At FF: top skew 117.6 ps, port registers
+  mean 381.7 ps against 478.
+- Flat timing: func setup -9.3 ps at SS (below), hold +20.6 ps at SS and +4.3 ps at FF; shift
+  hold +21.8 ps at SS and +4.9 ps at FF; every slice port
+  group within its budget (slice 3's fill group at 636.7 ps of 640, on its reset port); slew
+  inside the slices over the libraries' limits at 469 pins at SS and 395 at FF (480 in the whole
+  design at SS), worst 1,514.9 ps.
+- Cell shares: hold buffers 9.65% of cell area (10,897 buffers, 794.5 um2), SLVT 19.25% of
+  cells, utilization 82.46%: pass.
+- Scan shift (106 top chains, 13 slice chains), reset X check and clock slew (nothing to
+  measure) pass.
+
+Against run 24, run 25 closes sign-off's slew check and the ring from slice 3 to slice 4 (flat,
+the worst pin inside the slices falls from 6,868 to 1,515 ps), and loses the SS clock report by
+0.8 ps and flat setup by 9.3 ps. The flat setup miss is the reset line from fill station south 1
+to slice 3: its BUFx24 (``wire33063``, left as the largest of its kind) drives 91.6 fF, and the
+slew at slice 3's first cell is 1,324.5 ps, with 439.2 ps on the wire; the slice's view times the
+pin with no regard to that slew, so sign-off's slack (with the view) passes. The worst pins inside
+the slices are now the first cells behind slice 2's ``slice_id`` pins (1,514.9 ps at
+``u_slice2/hold14244/A``; their tie cells stand at the strip's west edge, and the ECO leaves
+constant nets alone), slice 3's reset (1,331.8 ps at SS) and the far slices' ``fill_kind``
+inputs (about 1,040 ps). What these call for next: repeaters along the margins, as the ring now has, on
+top-driven nets whose driver is already the largest, tie cells beside the slices' pins, and a
+slice view with the libraries' limits on its pins, so that the top's placement repairs see these
+nets from the start.
