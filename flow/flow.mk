@@ -310,14 +310,19 @@ flow-top-eco2:
 
 # The third round takes out hold buffers whose output has 40 ps or more of hold
 # slack, as long as their loads keep 25 ps, mends every long net over 280 ps of
-# slew in the extraction at its driver, and repairs the reduction stations'
-# hold with 8 ps more margin (see flow/scripts/top_eco.tcl).
+# slew in the extraction: at its driver, or, where its way along the margins
+# and the strip is longer than 150 um, with a repeater every 100 um; it moves
+# lone tie cells beside the slice pins that they feed, takes a cell out of a
+# register branch whose latest register is more than 15 ps after the agreed
+# arrival, and repairs the reduction stations' hold with 8 ps more margin (see
+# flow/scripts/top_eco.tcl).
 flow-top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_ECO2_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO2_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
 	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_HOLD_RECOVER_PS=40 ECO_LONG_NET_SLEW_PS=280 \
-	  ECO_LONG_NET_UPSIZE=1 ECO_STATION_HOLD_EXTRA_PS=8 \
+	  ECO_LONG_NET_UPSIZE=1 ECO_HOP_MIN_UM=150 ECO_HOP_TOP=1 ECO_BRANCH_LATEST_PS=15 \
+	  ECO_STATION_HOLD_EXTRA_PS=8 \
 	  ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) \
 	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco.log 2>&1

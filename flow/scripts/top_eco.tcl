@@ -15,7 +15,9 @@
 # ECO_SLICE_RING_PIN_PS (default 360), ECO_HOLD_RECOVER_PS (default 0: no hold
 # buffer is taken out), ECO_HOLD_RECOVER_FLOOR_PS (default 25),
 # ECO_HOLD_RECOVER_SPAN_UM (default 10), ECO_LONG_NET_SLEW_PS (default 320),
-# ECO_LONG_NET_UPSIZE (default 0: long nets are buffered half way) and
+# ECO_LONG_NET_UPSIZE (default 0: long nets are buffered half way),
+# ECO_HOP_MIN_UM (default 400), ECO_HOP_TOP (default 0: only nets that slices
+# drive are laid with repeaters), ECO_BRANCH_LATEST_PS (default 0: off) and
 # ECO_STATION_HOLD_EXTRA_PS (default 0).
 
 # LIBRARIES
@@ -446,6 +448,28 @@ puts "top_eco: slices' ring clock pins before at $ring_report ps, after at\
 
 branch_report "branches before" [measured_groups] $target
 set removed 0
+# A branch within 12 ps of its arrival can still hold the latest register of
+# the top: on run 25 the south margin's branch (fill stations south 0 and 1,
+# reduction stations 0 to 3) had its mean 6.9 ps after the agreed arrival and
+# its latest register at 571.4 ps (flat clock report at SS), 100.8 ps after
+# slice 3's earliest SRAM clock pin, against the limit of 100. With
+# ECO_BRANCH_LATEST_PS, a branch whose latest register comes more than that
+# after the agreed arrival loses the largest cell of its chain that leaves its
+# mean at most 20 ps early, and is not balanced again (a buffer put back in
+# would undo it).
+set latest_bound [expr {[env_or ECO_BRANCH_LATEST_PS 0] * 1e-12}]
+set trimmed {}
+proc take_out_delay_cell {cell} {
+  set in_net [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm Y] getNet]
+  set loads [lmap iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  odb::dbInst_destroy $cell
+  foreach iterm $loads {
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+  lappend ::branch_nets [$in_net getName]
+}
 # Taking a delay cell out also sharpens the slew that the next stage sees, so a
 # branch can come earlier than the cell's own delay; on run 20 one pass left
 # the fill pads 33 ps early. Each pass is measured again, up to four.
@@ -456,7 +480,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set inst [$input getInst]
     set wanted [expr {[string match clock_pad? [$inst getName]] ? $target - 40e-12 : $target}]
     set late [expr {[mean_of $times] - $wanted}]
-    if {abs($late) <= 12e-12} continue
+    if {[dict exists $trimmed $input]} continue
+    set trim [expr {$latest_bound > 0 && abs($late) <= 12e-12
+                    && [tcl::mathfunc::max {*}$times] - $wanted > $latest_bound}]
+    if {abs($late) <= 12e-12 && !$trim} continue
     # the chain ahead of the input, nearest first, with each cell's delay
     set chain {}
     set net [$input getNet]
@@ -470,19 +497,27 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     set taken 0
     set put 0
-    if {$late > 0} {
+    if {$trim} {
+      foreach entry [lsort -real -decreasing -index 1 $chain] {
+        lassign $entry cell delay
+        if {$delay > $late + 20e-12} continue
+        puts [format "top_eco: branch %s, latest register at %.1f ps, a cell of %.1f ps out" [$inst getName] \
+          [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [expr {$delay * 1e12}]]
+        take_out_delay_cell $cell
+        dict set trimmed $input 1
+        incr taken
+        break
+      }
+      if {!$taken} {
+        puts [format "top_eco: branch %s, latest register at %.1f ps, no cell of its chain (%d) fits" [$inst getName] \
+          [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [llength $chain]]
+        dict set trimmed $input 1
+      }
+    } elseif {$late > 0} {
       foreach entry [lsort -real -decreasing -index 1 $chain] {
         lassign $entry cell delay
         if {abs($late - $delay) >= abs($late)} continue
-        set in_net [[$cell findITerm A] getNet]
-        set out_net [[$cell findITerm Y] getNet]
-        set loads [lmap iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-        odb::dbInst_destroy $cell
-        foreach iterm $loads {
-          $iterm connect $in_net
-        }
-        odb::dbNet_destroy $out_net
-        lappend branch_nets [$in_net getName]
+        take_out_delay_cell $cell
         set late [expr {$late - $delay}]
         incr taken
       }
@@ -825,6 +860,117 @@ proc stronger_master {name {ratio 2.0}} {
   expr {$master eq "NULL" ? "" : $master}
 }
 
+# WAYS ALONG THE MARGINS AND THE STRIP
+# A long net's way from its driver to a load, along the south or north margin's
+# middle line and the strip's middle line (the spine), as the scan links are
+# laid in the placement (flow/scripts/top_scan_links.tcl); repeaters on those
+# lines find rows when the placement is legalized.
+set units [$block getDbUnitsPerMicron]
+set array_west 1e18
+set array_south 1e18
+set array_north -1e18
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "spu_slice"} continue
+  set box [$inst getBBox]
+  set array_west [expr {min($array_west, [$box xMin] / double($units))}]
+  set array_south [expr {min($array_south, [$box yMin] / double($units))}]
+  set array_north [expr {max($array_north, [$box yMax] / double($units))}]
+}
+set core [$block getCoreArea]
+set spine [expr {([$core xMin] / double($units) + $array_west) / 2}]
+set track(south) [expr {([$core yMin] / double($units) + $array_south) / 2}]
+set track(north) [expr {($array_north + [$core yMax] / double($units)) / 2}]
+set middle [expr {($array_south + $array_north) / 2}]
+proc hop_region {x y} {
+  if {$x < $::array_west} {
+    return strip
+  }
+  expr {$y < $::middle ? "south" : "north"}
+}
+proc hop_route {from to} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set from_region [hop_region $from_x $from_y]
+  set to_region [hop_region $to_x $to_y]
+  set points [list $from]
+  if {$from_region eq $to_region && $from_region eq "strip"} {
+    lappend points [list $::spine $from_y] [list $::spine $to_y]
+  } elseif {$from_region eq $to_region} {
+    lappend points [list $from_x $::track($from_region)] [list $to_x $::track($from_region)]
+  } else {
+    if {$from_region eq "strip"} {
+      lappend points [list $::spine $from_y]
+    } else {
+      lappend points [list $from_x $::track($from_region)] [list $::spine $::track($from_region)]
+    }
+    if {$to_region eq "strip"} {
+      lappend points [list $::spine $to_y]
+    } else {
+      lappend points [list $::spine $::track($to_region)] [list $to_x $::track($to_region)]
+    }
+  }
+  lappend points $to
+  return $points
+}
+proc hop_length {points} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+# points every step along the way from the first, none nearer its end than the tail
+proc hop_points {points step tail {first ""}} {
+  set total [hop_length $points]
+  set result {}
+  set walked 0.0
+  set next [expr {$first eq "" ? $step : $first}]
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next <= $walked + $length && $next <= $total - $tail} {
+      set fraction [expr {$length > 0 ? ($next - $walked) / $length : 0.0}]
+      lappend result [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+      set next [expr {$next + $step}]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return $result
+}
+proc iterm_um {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$x / double($::units)}] [expr {$y / double($::units)}]
+}
+
+# the longest way from a net's driver to one of its loads
+proc farthest_load {net} {
+  set from [iterm_um [$net getFirstOutput]]
+  set far ""
+  set far_length -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set length [hop_length [hop_route $from [iterm_um $iterm]]]
+    if {$length > $far_length} {
+      set far_length $length
+      set far [iterm_um $iterm]
+    }
+  }
+  list $far $far_length
+}
+# ECO_HOP_MIN_UM: a net whose way is longer is laid with repeaters (see
+# SLICE-DRIVEN HOPS below); with ECO_HOP_TOP = 1 that holds for nets that top
+# cells drive too, which are then not upsized
+set hop_min [env_or ECO_HOP_MIN_UM 400.0]
+set hop_top [env_or ECO_HOP_TOP 0]
+set top_hops {}
 set index 0
 set upsized 0
 set beside 0
@@ -843,6 +989,10 @@ dict for {name entry} $long_nets {
         continue
       }
     } else {
+      if {$hop_top && [lindex [farthest_load $net] 1] > $hop_min} {
+        dict set top_hops $name $net
+        continue
+      }
       set stronger [stronger_master $master_name [expr {$slew / 250.0}]]
       if {$stronger ne ""} {
         puts [format "top_eco: long net %s, %.1f ps: %s %s to %s" $name $slew [$driver getName] $master_name [$stronger getName]]
@@ -885,7 +1035,7 @@ foreach entry $left {
   puts "top_eco: long net left as it is: $entry"
 }
 puts "top_eco: [dict size $long_nets] long nets: $upsized drivers upsized, $beside to be buffered beside their driver,\
-  [expr {[llength $inserts] - $beside}] half way, [llength $left] left"
+  [expr {[llength $inserts] - $beside}] half way, [dict size $top_hops] to be laid with repeaters, [llength $left] left"
 
 # SLICE-DRIVEN HOPS
 # A slice drives some long nets itself: the ring from slice 3 (south row, east)
@@ -893,120 +1043,57 @@ puts "top_eco: [dict size $long_nets] long nets: $upsized drivers upsized, $besi
 # and flat timing of run 24 read 2,797 to 6,868 ps behind slice 4's nine ring
 # inputs. With ECO_LONG_NET_UPSIZE = 1, each net that a slice drives and that
 # the long-net figure caught above, where the way from its driver to its
-# farthest load along the margins and the strip is longer than 400 um, is laid
-# again along that way with a BUFx4f every 100 um, as the scan links are laid
-# in the placement (flow/scripts/top_scan_links.tcl): the repeaters go on the
-# margin's or the strip's middle line, where the legalization finds rows.
+# farthest load along the margins and the strip is longer than ECO_HOP_MIN_UM
+# (default 400 um), is laid again along that way with a BUFx4f every 100 um:
+# the repeaters go on the margin's or the strip's middle line (see WAYS above).
+# Flat timing of run 25 then read 469 pins inside the slices over their slew
+# limit, 359 of them behind fill_data inputs of slices 2, 3, 6 and 7, on nets
+# of 150 to 370 um from fill stations 1 whose drivers the round had upsized to
+# INVx13 and BUFx24 (up to 1,332 ps at slice 3's rst, whose path missed setup
+# by 9.3 ps with 439 ps in the wire), and 47 behind ring inputs on the 206 um
+# nets between neighbouring slices: the wires' resistance, not the drivers,
+# set those slews. With ECO_HOP_TOP = 1 the nets that top cells drive are laid
+# alike. Each load takes the driver or the repeater nearest to it, and the
+# chain ends at the last repeater that drives a load. The first repeater of
+# each net comes 50 to 100 um from its driver, in steps of 10 um from net to
+# net, so that the chains of a bus do not pile their repeaters on one spot.
 set hops 0
 set hop_cells 0
-if {$upsize_mode && [dict size $slice_driven]} {
-  set units [$block getDbUnitsPerMicron]
-  set array_west 1e18
-  set array_south 1e18
-  set array_north -1e18
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "spu_slice"} continue
-    set box [$inst getBBox]
-    set array_west [expr {min($array_west, [$box xMin] / double($units))}]
-    set array_south [expr {min($array_south, [$box yMin] / double($units))}]
-    set array_north [expr {max($array_north, [$box yMax] / double($units))}]
-  }
-  set core [$block getCoreArea]
-  set spine [expr {([$core xMin] / double($units) + $array_west) / 2}]
-  set track(south) [expr {([$core yMin] / double($units) + $array_south) / 2}]
-  set track(north) [expr {($array_north + [$core yMax] / double($units)) / 2}]
-  set middle [expr {($array_south + $array_north) / 2}]
-  proc hop_region {x y} {
-    if {$x < $::array_west} {
-      return strip
-    }
-    expr {$y < $::middle ? "south" : "north"}
-  }
-  proc hop_route {from to} {
-    lassign $from from_x from_y
-    lassign $to to_x to_y
-    set from_region [hop_region $from_x $from_y]
-    set to_region [hop_region $to_x $to_y]
-    set points [list $from]
-    if {$from_region eq $to_region && $from_region eq "strip"} {
-      lappend points [list $::spine $from_y] [list $::spine $to_y]
-    } elseif {$from_region eq $to_region} {
-      lappend points [list $from_x $::track($from_region)] [list $to_x $::track($from_region)]
-    } else {
-      if {$from_region eq "strip"} {
-        lappend points [list $::spine $from_y]
-      } else {
-        lappend points [list $from_x $::track($from_region)] [list $::spine $::track($from_region)]
-      }
-      if {$to_region eq "strip"} {
-        lappend points [list $::spine $to_y]
-      } else {
-        lappend points [list $::spine $::track($to_region)] [list $to_x $::track($to_region)]
-      }
-    }
-    lappend points $to
-    return $points
-  }
-  proc hop_length {points} {
-    set length 0.0
-    for {set i 1} {$i < [llength $points]} {incr i} {
-      lassign [lindex $points [expr {$i - 1}]] x0 y0
-      lassign [lindex $points $i] x1 y1
-      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    return $length
-  }
-  # points every step along the way, none nearer its end than the tail
-  proc hop_points {points step tail} {
-    set total [hop_length $points]
-    set result {}
-    set walked 0.0
-    set next $step
-    for {set i 1} {$i < [llength $points]} {incr i} {
-      lassign [lindex $points [expr {$i - 1}]] x0 y0
-      lassign [lindex $points $i] x1 y1
-      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      while {$next <= $walked + $length && $next <= $total - $tail} {
-        set fraction [expr {$length > 0 ? ($next - $walked) / $length : 0.0}]
-        lappend result [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
-        set next [expr {$next + $step}]
-      }
-      set walked [expr {$walked + $length}]
-    }
-    return $result
-  }
-  proc iterm_um {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list [expr {$x / double($::units)}] [expr {$y / double($::units)}]
-  }
+set hop_nets [dict merge $slice_driven $top_hops]
+if {$upsize_mode && [dict size $hop_nets]} {
   set hop_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set hop_index 0
-  dict for {name net} $slice_driven {
+  dict for {name net} $hop_nets {
     set from [iterm_um [$net getFirstOutput]]
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     if {![llength $loads] || [llength [$net getBTerms]]} {
-      puts "top_eco: slice-driven net $name has a port or no load, and is left"
+      puts "top_eco: net $name has a port or no load, and is not laid again"
       continue
     }
-    # the farthest load along the way
-    set far ""
-    set far_length -1
+    lassign [farthest_load $net] far far_length
+    if {$far_length <= $hop_min} continue
+    set points [hop_points [hop_route $from $far] 100.0 20.0 [expr {100.0 - 10.0 * ($hops % 6)}]]
+    # each load to the nearest source: 0 is the driver, k the k-th repeater
+    set sources [linsert $points 0 $from]
+    set taken {}
+    set last 0
     foreach iterm $loads {
-      set length [hop_length [hop_route $from [iterm_um $iterm]]]
-      if {$length > $far_length} {
-        set far_length $length
-        set far [iterm_um $iterm]
+      lassign [iterm_um $iterm] load_x load_y
+      set best 0
+      set best_distance 1e18
+      for {set k 0} {$k < [llength $sources]} {incr k} {
+        lassign [lindex $sources $k] x y
+        set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
       }
+      lappend taken [list $iterm $best]
+      set last [expr {max($last, $best)}]
     }
-    if {$far_length <= 400.0} continue
-    set points [hop_points [hop_route $from $far] 100.0 20.0]
-    set source $net
-    foreach point $points {
+    set source_nets [list $net]
+    foreach point [lrange $points 0 [expr {$last - 1}]] {
       while {[$block findInst hop_topeco_$hop_index] ne "NULL" || [dict exists $before hop_topeco_$hop_index]
              || [$block findNet net_hop_topeco_$hop_index] ne "NULL"} {
         incr hop_index
@@ -1015,23 +1102,82 @@ if {$upsize_mode && [dict size $slice_driven]} {
       lassign $point x y
       $repeater setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
       $repeater setPlacementStatus PLACED
-      [$repeater findITerm A] connect $source
+      [$repeater findITerm A] connect [lindex $source_nets end]
       set source [odb::dbNet_create $block net_hop_topeco_$hop_index]
       [$repeater findITerm Y] connect $source
+      lappend source_nets $source
       lappend split_nets $source
       incr hop_index
       incr hop_cells
     }
-    foreach iterm $loads {
+    foreach entry $taken {
+      lassign $entry iterm k
+      if {$k == 0} continue
       $iterm disconnect
-      $iterm connect $source
+      $iterm connect [lindex $source_nets $k]
     }
     lappend split_nets $net
     incr hops
-    puts [format "top_eco: slice-driven net %s, %.0f um along the margins, %d repeaters" $name $far_length [llength $points]]
+    puts [format "top_eco: %s net %s, %.0f um along the margins, %d repeaters, %d loads" \
+      [expr {[dict exists $slice_driven $name] ? "slice-driven" : "top-driven"}] $name $far_length $last [llength $loads]]
   }
 }
-puts "top_eco: $hops slice-driven nets laid with $hop_cells repeaters, [expr {[dict size $slice_driven] - $hops}] left"
+puts "top_eco: $hops long nets laid with $hop_cells repeaters ([dict size $slice_driven] slice-driven and\
+  [dict size $top_hops] top-driven nets taken)"
+
+# TIE CELLS BESIDE THE SLICES
+# The three slice_id inputs of slice 2 took their constants from tie cells that
+# the placement had left in the strip, 570 um away: flat timing of run 25 read
+# 1,216 to 1,515 ps at the cells behind them, the worst slews in the design,
+# and the round above leaves constant nets alone. With ECO_LONG_NET_UPSIZE = 1,
+# a tie cell that drives only one slice input, more than 50 um from it, is
+# moved to 2 um outside the slice's edge nearest that pin, and the legalization
+# below finds it a site.
+set tie_moves 0
+if {$upsize_mode} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+      lassign [iterm_um $iterm] pin_x pin_y
+      lassign [iterm_um $driver] tie_x tie_y
+      if {abs($pin_x - $tie_x) + abs($pin_y - $tie_y) <= 50.0} continue
+      set tie [$driver getInst]
+      set width [expr {[[$tie getMaster] getWidth] / double($units)}]
+      set height [expr {[[$tie getMaster] getHeight] / double($units)}]
+      set west [expr {$pin_x - [$box xMin] / double($units)}]
+      set east [expr {[$box xMax] / double($units) - $pin_x}]
+      set south [expr {$pin_y - [$box yMin] / double($units)}]
+      set north [expr {[$box yMax] / double($units) - $pin_y}]
+      set nearest [expr {min($west, $east, $south, $north)}]
+      if {$nearest == $south} {
+        set x $pin_x
+        set y [expr {[$box yMin] / double($units) - 2.0 - $height}]
+      } elseif {$nearest == $north} {
+        set x $pin_x
+        set y [expr {[$box yMax] / double($units) + 2.0}]
+      } elseif {$nearest == $west} {
+        set x [expr {[$box xMin] / double($units) - 2.0 - $width}]
+        set y $pin_y
+      } else {
+        set x [expr {[$box xMax] / double($units) + 2.0}]
+        set y $pin_y
+      }
+      $tie setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $tie setPlacementStatus PLACED
+      lappend split_nets $net
+      incr tie_moves
+      puts [format "top_eco: tie cell %s for %s/%s moved from (%.1f, %.1f) to (%.1f, %.1f)" [$tie getName] \
+        [$inst getName] [[$iterm getMTerm] getName] $tie_x $tie_y $x $y]
+    }
+  }
+}
+puts "top_eco: $tie_moves tie cells moved beside the slices"
 
 # DONE AND READY LINES
 # Each slice's done port runs to the control block in the strip through a chain
@@ -1129,14 +1275,14 @@ if {[llength $station_pins]} {
 report_figures hold
 
 # LEGALIZE
-# Only new and resized cells may move, so every other placed cell is locked for the
+# Only new, moved and resized cells may move, so every other placed cell is locked for the
 # placer and released after it. The top's cells keep to the strip and margins,
 # which the slices' halos and blockages already bound.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
