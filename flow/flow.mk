@@ -138,7 +138,7 @@ RTL_FILES = rtl/*.sv
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_grid_centre.tcl
 TOP_PLACE_SCRIPTS = $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/scripts/top_*.tcl))
 
-.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco2 flow-top-eco
+.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco2 flow-top-eco3 flow-top-eco
 
 build-slice:
 	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) flow/spu_slice/config.mk constraints/spu_slice.sdc \
@@ -246,14 +246,18 @@ build-top: build-slice-views
 	  $(TOP_ECO_SCRIPTS) constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
 	  --outputs $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco2
-	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef \
+	$(STAGE) --stamp $(STAMPS)/top_eco3 --inputs $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef \
+	  $(TOP_ECO_SCRIPTS) constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  --outputs $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco3
+	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef \
 	  $(TOP_ECO_SCRIPTS) constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
 	  $(SLICE_ECO_RESULTS)/6_final.gds \
 	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco
 
 # ECO on the routed top for slew, capacitance, setup and hold, read with the
-# flow's own extraction at every corner (flow/scripts/top_eco.tcl), in three rounds.
+# flow's own extraction at every corner (flow/scripts/top_eco.tcl), in four rounds.
 # Each routes again only the nets that its edits touched and those of their
 # neighbours. The first round's new nets are judged by estimates, and on run 18
 # they missed again once routed (setup by 19 ps, 57 slew pins), so a second round
@@ -266,7 +270,9 @@ build-top: build-slice-views
 # (flow/scripts/top_grid_centre.tcl), which the first round lays.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco2
-# The third round's variant; another name keeps a trial of the round apart.
+# The third and fourth rounds' variants; other names keep a trial of a round apart.
+TOP_ECO3_VARIANT ?= eco3
+TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/spu_top/$(TOP_ECO3_VARIANT)
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/$(TOP_ECO_VARIANT)
 # A detailed route that stops on DRT-1231 is carried on in sessions of its own
@@ -316,13 +322,33 @@ flow-top-eco2:
 # register branch whose latest register is more than 15 ps after the agreed
 # arrival, and repairs the reduction stations' hold with 8 ps more margin (see
 # flow/scripts/top_eco.tcl).
-flow-top-eco:
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco_route*.log
+flow-top-eco3:
+	mkdir -p $(TOP_ECO3_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO3_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO3_VARIANT)
+	rm -f $(TOP_ECO3_RESULTS)/6_1_fill.odb $(TOP_ECO3_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO3_VARIANT)/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_ECO2_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO2_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
 	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_HOLD_RECOVER_PS=40 ECO_LONG_NET_SLEW_PS=280 \
 	  ECO_LONG_NET_UPSIZE=1 ECO_HOP_MIN_UM=150 ECO_HOP_TOP=1 ECO_BRANCH_LATEST_PS=15 \
 	  ECO_STATION_HOLD_EXTRA_PS=8 \
+	  ECO_OUTPUT_DB=$(TOP_ECO3_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO3_RESULTS)/route_retry.odb \
+	  ECO_OUTPUT_SDC=$(TOP_ECO3_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO3_VARIANT) \
+	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO3_VARIANT)/6_0_eco.log 2>&1
+	$(call top_eco_retries,$(TOP_ECO3_RESULTS),$(TOP_ECO3_VARIANT))
+	cp $(TOP_ECO3_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_final.sdc
+	$(TOP_DO) FLOW_VARIANT=$(TOP_ECO3_VARIANT) do-6_report
+
+# The fourth round repairs hold alone on the third round's routed and extracted
+# result, and routes only what that changed. On run 26 the third round's
+# estimate read hold at +14.3 ps at SS, and flat timing of the routed result
+# read -13.0 ps on scan links from fill station south 0 into fill pad 0, whose
+# branches the round had moved apart by 18 ps. Nothing else is changed: the
+# branches are measured and left, the slices' clock pins keep their buffers,
+# and setup is repaired only where it misses.
+flow-top-eco:
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco_route*.log
+	ECO_INPUT_DB=$(TOP_ECO3_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO3_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=0 ECO_SLICE_PIN_PS=0 ECO_SLICE_RING_PIN_PS=0 \
+	  ECO_BRANCH_BALANCE=0 \
 	  ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) \
 	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco.log 2>&1

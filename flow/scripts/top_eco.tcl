@@ -17,8 +17,9 @@
 # ECO_HOLD_RECOVER_SPAN_UM (default 10), ECO_LONG_NET_SLEW_PS (default 320),
 # ECO_LONG_NET_UPSIZE (default 0: long nets are buffered half way),
 # ECO_HOP_MIN_UM (default 400), ECO_HOP_TOP (default 0: only nets that slices
-# drive are laid with repeaters), ECO_BRANCH_LATEST_PS (default 0: off) and
-# ECO_STATION_HOLD_EXTRA_PS (default 0).
+# drive are laid with repeaters), ECO_BRANCH_LATEST_PS (default 0: off),
+# ECO_BRANCH_BALANCE (default 1; 0 leaves the register branches as they are)
+# and ECO_STATION_HOLD_EXTRA_PS (default 0).
 
 # LIBRARIES
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -473,7 +474,10 @@ proc take_out_delay_cell {cell} {
 # Taking a delay cell out also sharpens the slew that the next stage sees, so a
 # branch can come earlier than the cell's own delay; on run 20 one pass left
 # the fill pads 33 ps early. Each pass is measured again, up to four.
-for {set pass 0} {$pass < 4} {incr pass} {
+# With ECO_BRANCH_BALANCE = 0 the branches are measured and left as they are
+# (the fourth round, which repairs hold alone).
+set balance [env_or ECO_BRANCH_BALANCE 1]
+for {set pass 0} {$balance && $pass < 4} {incr pass} {
   set changed 0
   set groups [measured_groups]
   dict for {input times} $groups {
