@@ -82,6 +82,9 @@ upsized
 top run 25, slice   e02fd65  sign-off       +16.5          0         +8.3 FF    0       M4.  9.65% hold      ``top_run24.rst``
 pins judged, ring            (OPEN)                                                          buffers
 repeaters
+top run 26, third   6d206d0  sign-off       +19.0          0         -13.0 SS   0       M4.  hold misses     ``top_run26.rst``
+round, repeaters             (FAIL)                                                          at fill pad 0
+along the margins
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures
