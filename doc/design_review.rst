@@ -138,10 +138,10 @@ LR-8   The slice's rtl comparison left 528 registers   serious   The sequencer's
        stage-two registers of the FP units.                                                                  ``runs/slice_rebuild.rst``)
 LR-9   The slice's Liberty view sets no slew limit on  serious   Flat timing holds every pin inside the      ``checks/flat_timing.tcl``
        its pins, so nothing judged the nets between a            slices to its library's limit. The ECO's    (commit dced408): fails on
-       slice pin and the top: flat, 509 pins inside              third round judges the slices' input pins   runs 23 to 25 (open);
-       the slices were over their limit on run 24                on nets that top cells drive and upsizes    ``runs/top_run24.rst``
-       (6.9 ns behind the ring from slice 3 to                   those drivers, and lays long nets that a    (run 25)
-       slice 4).                                                 slice drives again along the margins with
-                                                                 repeaters (run 25). The view itself is not
-                                                                 changed (open).
+       slice pin and the top: flat, 509 pins inside              third round judges the slices' input pins   runs 23 to 26 (open; run 26:
+       the slices were over their limit on run 24                and lays every long net over its figure     4 pins, 469 on run 25);
+       (6.9 ns behind the ring from slice 3 to                   whose way along the margins is longer       ``runs/top_run26.rst``
+       slice 4).                                                 than 150 um again with repeaters, from
+                                                                 top cells and from slices (run 26: 4 pins
+                                                                 left). The view itself is not changed.
 =====  ==============================================  ========  ==========================================  ==============================

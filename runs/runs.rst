@@ -85,6 +85,8 @@ repeaters
 top run 26, third   6d206d0  sign-off       +19.0          0         -13.0 SS   0       M4.  hold misses     ``top_run26.rst``
 round, repeaters             (FAIL)                                                          at fill pad 0
 along the margins
+top run 26, fourth  1a1dda7  sign-off       +19.0          0         -3.9 FF    0       M4.  9.60% hold      ``top_run26.rst``
+round, hold only             (FAIL)                                                          buffers
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

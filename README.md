@@ -36,12 +36,12 @@ in `runs/slice_rebuild.rst`); the top does not yet.
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
 | top global route | no overflow | 0 edges over, spacing rule on 45 trunk nets; after its repair setup +0.01 ps, hold +9.8 ps (estimated, 10 ps margin) | run 20, `runs/top_run20.rst` |
-| top routing, DRC, LVS | clean | run 25: 0 router violations after the third ECO round (its route went on in a session of its own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,401 markers, all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in and passes) | sign-off (`build/signoff/spu_top`, clean clone), run 25 (`runs/top_run24.rst`) |
-| top setup / hold | 0 | run 25: sign-off slack passes at SS, TT and FF in both modes (setup +16.5 ps, hold +8.3 ps at FF); slew and capacitance pass (run 24: 2 pins over at SS; run 23: 14); clock-pin slew and port-register skew met. Sign-off times the slices by their Liberty view; flat timing misses setup (see below) | sign-off, run 25 (`build/signoff/spu_top`, `runs/top_run24.rst`); runs 24 and 23 in the same record and `runs/top_run22.rst` |
-| top IR drop | 2% | run 25: VSS 1.83% (12.81 mV at u_slice6): met, with the M9 centre straps (runs 23 and 24 the same; runs 20 and 21: VSS 2.08%); run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 25 (`runs/top_run24.rst`), runs 23, 21, 20 and 14 |
-| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 25 at SS: slice flops 492.5 to 560.2 ps, SRAM pins 470.6 to 539.6 ps, top flops 503.2 to 571.4 ps; skew of a slice instance with the top's registers 79.4 to 100.8 ps, over 100 ps for slices 3 and 7 (100.8, 100.3; slice 5 100.0: open; run 24 met at 97.2); ring_clk skew 36.9 to 56.3 ps; port registers mean 548.7 ps, none outside 550 +/- 30 ps. At FF: top skew 117.6 ps (open); port registers mean 381.7 ps, all outside 478 +/- 30 ps (open) | `checks/clock_report.tcl`, flat on run 25 (`build/checks/clock` on the clean clone); run 24 in `runs/top_run24.rst` |
-| flat timing, both modes, SS and FF | 0 | run 25: func SS setup -9.3 ps (open: the reset line from fill station south 1 into slice 3, with 1,324.5 ps of slew at the slice's first cell), hold +20.6 ps; FF hold +4.3 ps; every slice port group within its budget; slew inside the slices over the libraries' limits at 469 pins at SS and 395 at FF, worst 1,514.9 ps behind slice 2's `slice_id` pins (open; run 24: 509 pins, 6,868 ps; run 24 met setup at +15.7 ps) | `checks/flat_timing.tcl` on run 25 |
-| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | run 25: 9.65% (794.5 um2 of hold buffers), 19.25%, 82.46%: met (run 24: 9.71%) | `checks/cell_shares.tcl`, run 25 after its third ECO round |
+| top routing, DRC, LVS | clean | run 26: 0 router violations after the fourth ECO round (the third and fourth rounds' routes each went on in a session of their own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,348 markers on 58 SRAM instances; all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in) | sign-off (`build/signoff/spu_top`, clean clone), run 26 (`runs/top_run26.rst`) |
+| top setup / hold | 0 | run 26: sign-off setup passes at SS, TT and FF in both modes (+19.0 ps at SS); hold misses at FF by 3.9 ps on two paths from reduction stations 1 and 5 into the reduction tree (open; SS +1.9, TT +2.4 ps); slew misses at one pin, `u_fill_station_south0/out_data[95]$_DFF_P_/D`, 347.7 ps at SS (open); capacitance and clock-pin slew pass. The third round alone missed hold by 13.0 ps at SS. Run 25 passed slack and slew (setup +16.5, hold +8.3 ps at FF). Sign-off times the slices by their Liberty view | sign-off, run 26 (`build/signoff/spu_top`, `runs/top_run26.rst`); run 25 in `runs/top_run24.rst` |
+| top IR drop | 2% | run 26: VSS 1.83% (12.8 mV): met, with the M9 centre straps (runs 23 to 25 the same; runs 20 and 21: VSS 2.08%); run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 26 (`runs/top_run26.rst`), runs 25, 23, 21, 20 and 14 |
+| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 26 at SS: top flops 493.2 to 568.6 ps; skew of a slice instance with the top's registers 78.5 to 100.8 ps, over 100 ps for slices 3 and 7 (100.8, 100.3: open; the third round met at 89.7 ps with the top's registers at most 560.1 ps); ring_clk skew 15.6 to 55.0 ps; port registers mean 555.5 ps, none outside 550 +/- 30 ps. At FF: top skew 120.3 ps (open); port registers mean 388.5 ps, all outside 478 +/- 30 ps (open) | `checks/clock_report.tcl`, flat on run 26 (`build/checks/clock` on the clean clone); run 25 in `runs/top_run24.rst` |
+| flat timing, both modes, SS and FF | 0 | run 26: func SS setup +19.0 ps (run 25: -9.3 ps), hold +1.9 ps; FF hold -3.9 ps in func (open: reduction stations 1 and 5 into the reduction tree), +4.9 ps in shift; every slice port group within its budget; slew inside the slices over the libraries' limits at 4 pins at SS and at FF, worst 462.8 ps behind slice 3's `scan_en` (open; run 25: 469 pins, 1,514.9 ps) | `checks/flat_timing.tcl` on run 26 |
+| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | run 26: 9.60% (798.8 um2 of hold buffers), 18.90%, 82.49%: met (run 25: 9.65%) | `checks/cell_shares.tcl`, run 26 after its fourth ECO round |
 
 ## Running
 
@@ -101,37 +101,48 @@ followed, each with its report:
 - The slice signs off: its rebuild from the committed RTL and flow on a clean clone ends SIGNOFF
   PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
   the limit) pass with little room.
-- The top does not sign off. Run 25 (`runs/top_run24.rst`), the third ECO round on run 21's
-  result at commit e02fd65, ends `SIGNOFF OPEN` (`signoff run signoff/spu_top.toml`, clean
-  clone: 26 passed; open: mutants, drc, record): every check that fails is on the pending list. Setup, hold and slew pass
-  at every corner and mode (run 24 missed slew on 2 pins), and the drop passes (VSS 1.83%). Open:
-  DRC rule M4.W.3 (a `tool:` row: all markers lie on the slices' SRAM supply pins, which the
-  command leaves out at the slice and reads at the top); the record of figures (runs/signoff.csv
-  holds run 14's) and the mutant score (80%, the same six survivors).
+- The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
+  run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
+  signoff/spu_top.toml --record`, clean clone): `SIGNOFF FAIL spu_top: 24 passed; failed: slack, electrical; open: mutants, drc`; the record was written by the run (`runs/signoff.csv`). The misses are in
+  `signoff/pending` with their figures:
+  - slack: hold at FF -3.9 ps on two paths from reduction stations 1 and 5 into the reduction
+    tree (setup and every other corner pass);
+  - electrical: slew at `u_fill_station_south0/out_data[95]$_DFF_P_/D`, 347.7 ps at SS (339.8 at
+    TT, 336.5 at FF) against 320;
+  - DRC rule M4.W.3 (a `tool:` row: all markers lie on the slices' SRAM supply pins, which the
+    command leaves out at the slice and reads at the top) and the mutant score (80%, the same six
+    survivors).
+  The third round alone (sign-off of its routed result, same record) missed hold by 13.0 ps at
+  SS on fill station south 0's links into fill pad 0, which the fourth round mended.
 - The slice's Liberty view sets no slew or capacitance limit on its pins, so neither the top's
-  repairs nor sign-off's slew check of the top judge the nets between a slice pin and the top.
-  Flat timing, which reads the slices' own cells with the libraries' limits, fails on that since
-  commit dced408. Run 25 lays the ring from slice 3 to slice 4 (about 1,000 um, unbuffered on
-  run 24) again with repeaters along the margins and upsizes the drivers of the nets into the
-  slices' inputs: 469 pins inside the slices are still over their limit at SS and 395 at FF
-  (run 24: 509 and 388), the worst 1,514.9 ps behind slice 2's `slice_id` pins (tie cells at the
-  strip's west edge; run 24: 6,868 ps behind slice 4's ring inputs), then slice 3's reset and the
-  far slices' fill inputs, whose drivers are already the largest buffers. The same slew costs
-  flat setup: -9.3 ps at SS on the reset line from fill station south 1 to slice 3 (1,324.5 ps of
-  slew at the slice's first cell), which sign-off's slack, timing the slice by its view, does not
-  see. Next: repeaters along the margins on such nets, tie cells beside the slices' pins, and a
-  slice view with the libraries' limits on its pins for the top's placement repairs.
-- The own clock report misses at SS on run 25 by up to 0.8 ps (slices 3, 5 and 7: 100.8, 100.0
-  and 100.3 ps with the top's registers, whose latest came 3.7 ps later than on run 24, which
-  met at 97.2 ps). At FF it fails as before: the top's registers spread over 117.6 ps and the
-  port registers sit at 381.7 ps against the agreed 478 ps. The ECO balances the branches at SS;
-  at FF the branches whose delay is mostly cells (the fill pads, in LVT delay cells) keep less of
-  it than those fed by long trunk wires. The agreed fast-corner figure came from the first routed
-  tree (run 13) and is not reachable by this tree with 550 ps at SS.
-- Flat timing on run 25 meets hold in both modes (FF hold +4.3 ps) and every slice port budget,
-  and fails on setup (above) and slew. The hold-buffer share of the top is 9.65%.
-- The third round was run by `make -f flow/flow.mk flow-top-eco` on the clean clone, from run
-  21's second round (the variant `eco2`); the stamps of the first two rounds hold older scripts,
-  so a later `make` runs all three rounds again.
+  repairs nor sign-off's slew check of the top judge the nets between a slice pin and the top;
+  flat timing, which reads the slices' own cells with the libraries' limits, does. Run 26's third
+  round lays every long net over the 280 ps figure whose way along the margins is longer than
+  150 um with a BUFx4f every 100 um (1,108 repeaters on 456 nets) and moves slice 2's `slice_id`
+  tie cells beside the slice: flat timing then reads 4 pins inside the slices over their limit at
+  SS and at FF (run 25: 469 and 395): slice 3's `scan_en` (462.8 ps; its net has a port, which
+  the round does not lay again) and three fill inputs of slice 7 whose nets read under the figure
+  in the round's estimate. Flat setup at SS is +19.0 ps (run 25: -9.3 ps on slice 3's reset line,
+  now laid with repeaters). Next: the same repeaters on nets with a port, a figure judged per
+  pin at the slices, and a slice view with the libraries' limits on its pins.
+- The own clock report misses at SS on run 26 by up to 0.8 ps again (slices 3 and 7: 100.8 and
+  100.3 ps with the top's registers, whose latest is at 568.6 ps). The third round met it (89.7
+  ps at worst, the top's registers at most 560.1 ps) by taking a cell out of the south and north
+  margins' branches, whose latest registers were 566 ps in its estimate; the fourth round, which
+  changes no branch, left the top's registers 8.5 ps later at the port registers' mean (555.5 ps)
+  and the top's ring registers 31 ps later (480.6 ps against 449.5). Which of its edits or
+  rerouted nets moved them was not read. At FF it fails as before: the top's registers spread
+  over 120.3 ps and the port registers sit at 388.5 ps against the agreed 478 ps. The ECO
+  balances the branches at SS; at FF the branches whose delay is mostly cells (the fill pads, in
+  LVT delay cells) keep less of it than those fed by long trunk wires. The agreed fast-corner
+  figure came from the first routed tree (run 13) and is not reachable by this tree with 550 ps
+  at SS.
+- Flat timing on run 26 meets setup and, at SS, hold (+1.9 ps); at FF it misses hold by 3.9 ps
+  (the same two reduction-station paths as sign-off) and fails on slew (above). Every slice port
+  budget is met. In shift, hold is +13.3 ps at SS and +4.9 ps at FF.
+- The third and fourth rounds were run by `make -f flow/flow.mk flow-top-eco3` and
+  `flow-top-eco` (under other variant names while the earlier result was still being read) on
+  the clean clone, from run 21's second round (the variant `eco2`); the stamps of the first two
+  rounds hold older scripts, so a later `make` runs all four rounds again.
 - The tree stage balances by the placement estimate, which put the routed trunk 62 ps late; the
   ECO corrects it afterwards.
