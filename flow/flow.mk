@@ -134,6 +134,9 @@ SLICE_VIEWS = $(FLOW_BUILD)/spu_slice_views
 SLICE_DO = $(SLICE_FLOW) SKIP_REPORT_METRICS=1
 TOP_DO = $(TOP_FLOW) SKIP_REPORT_METRICS=1
 RTL_FILES = rtl/*.sv
+# What every stage of a level reads besides its own scripts.
+SLICE_SETTINGS = flow/spu_slice/config.mk constraints/spu_slice.sdc constraints/slice_budget.tcl
+TOP_SETTINGS = flow/spu_top/config.mk constraints/spu_top.sdc
 # The top's placement scripts: the ECO's script is read only after routing.
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_grid_centre.tcl
 TOP_PLACE_SCRIPTS = $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/scripts/top_*.tcl))
@@ -141,23 +144,23 @@ TOP_PLACE_SCRIPTS = $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/scripts/top_
 .PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco2 flow-top-eco3 flow-top-eco
 
 build-slice:
-	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) flow/spu_slice/config.mk constraints/spu_slice.sdc \
-	  constraints/slice_budget.tcl --outputs $(SLICE_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-synth-fresh
-	$(STAGE) --stamp $(STAMPS)/slice_place --inputs $(SLICE_RESULTS)/1_2_yosys.v flow/scripts/slice_*.py flow/scripts/slice_*.tcl \
+	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) $(SLICE_SETTINGS) --outputs $(SLICE_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-synth-fresh
+	$(STAGE) --stamp $(STAMPS)/slice_place --inputs $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SETTINGS) flow/scripts/slice_*.py flow/scripts/slice_*.tcl \
 	  flow/scripts/scan_*.tcl flow/scripts/pdn_slice.tcl flow/scripts/check_supply.tcl flow/scripts/global_place_checks.tcl \
+	  flow/scripts/check_constraints.tcl \
 	  --outputs $(SLICE_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-place-fresh
-	$(STAGE) --stamp $(STAMPS)/slice_cts --inputs $(SLICE_RESULTS)/3_place.odb flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+	$(STAGE) --stamp $(STAMPS)/slice_cts --inputs $(SLICE_RESULTS)/3_place.odb $(SLICE_SETTINGS) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
 	  --outputs $(SLICE_RESULTS)/4_cts.odb -- $(SLICE_DO) do-cts
-	$(STAGE) --stamp $(STAMPS)/slice_route --inputs $(SLICE_RESULTS)/4_cts.odb \
+	$(STAGE) --stamp $(STAMPS)/slice_route --inputs $(SLICE_RESULTS)/4_cts.odb $(SLICE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/5_route.odb -- $(SLICE_DO) do-route
-	$(STAGE) --stamp $(STAMPS)/slice_finish --inputs $(SLICE_RESULTS)/5_route.odb \
+	$(STAGE) --stamp $(STAMPS)/slice_finish --inputs $(SLICE_RESULTS)/5_route.odb $(SLICE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- $(SLICE_DO) do-finish do-gds
 	$(STAGE) --stamp $(STAMPS)/slice_eco1 --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
-	  flow/scripts/slice_eco.tcl constraints/spu_slice.sdc \
+	  $(SLICE_SETTINGS) flow/scripts/slice_eco.tcl --settings='$(SLICE_ECO1_SETTINGS) -threads $(SLICE_ECO_THREADS)' \
 	  --outputs $(SLICE_ECO1_RESULTS)/6_final.odb $(SLICE_ECO1_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-eco1
 	$(STAGE) --stamp $(STAMPS)/slice_eco --inputs $(SLICE_ECO1_RESULTS)/6_final.odb $(SLICE_ECO1_RESULTS)/6_final.spef \
-	  flow/scripts/slice_eco.tcl flow/scripts/slice_vt_swap.tcl constraints/spu_slice.sdc \
+	  $(SLICE_SETTINGS) flow/scripts/slice_eco.tcl flow/scripts/slice_vt_swap.tcl --settings='$(SLICE_ECO_SETTINGS) -threads $(SLICE_ECO_THREADS)' \
 	  --outputs $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-eco
 
@@ -173,26 +176,29 @@ build-slice:
 # which needs no new wire. Each round is a stage of its own, so that an
 # interrupted build keeps the first round's three hours.
 SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/eco1
+SLICE_ECO_THREADS = 7
+SLICE_ECO1_SETTINGS = ECO_REROUTE=all
+SLICE_ECO_SETTINGS = ECO_REROUTE=all ECO_HOLD_MARGIN_PS=6 ECO_LEAF_SLEW_PS=60
 flow-slice-eco1:
 	mkdir -p $(SLICE_ECO1_RESULTS) $(SLICE_WORK)/reports/asap7/spu_slice/eco1 $(SLICE_WORK)/logs/asap7/spu_slice/eco1
 	ECO_INPUT_DB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SDC=constraints/spu_slice.sdc \
-	  ECO_REROUTE=all ECO_OUTPUT_DB=$(SLICE_ECO1_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(SLICE_ECO1_RESULTS)/6_1_fill.sdc \
+	  $(SLICE_ECO1_SETTINGS) ECO_OUTPUT_DB=$(SLICE_ECO1_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(SLICE_ECO1_RESULTS)/6_1_fill.sdc \
 	  ECO_REPORT_DIR=$(SLICE_WORK)/reports/asap7/spu_slice/eco1 \
-	  openroad -exit -no_init -threads 7 flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco1/6_0_eco.log 2>&1
+	  openroad -exit -no_init -threads $(SLICE_ECO_THREADS) flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco1/6_0_eco.log 2>&1
 	cp $(SLICE_ECO1_RESULTS)/6_1_fill.sdc $(SLICE_ECO1_RESULTS)/6_final.sdc
 	$(SLICE_DO) FLOW_VARIANT=eco1 do-6_report
 
 flow-slice-eco:
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/reports/asap7/spu_slice/eco $(SLICE_WORK)/logs/asap7/spu_slice/eco
 	ECO_INPUT_DB=$(SLICE_ECO1_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/spu_slice.sdc \
-	  ECO_REROUTE=all ECO_HOLD_MARGIN_PS=6 ECO_LEAF_SLEW_PS=60 ECO_OUTPUT_DB=$(SLICE_ECO_RESULTS)/6_1_fill.odb \
+	  $(SLICE_ECO_SETTINGS) ECO_OUTPUT_DB=$(SLICE_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_OUTPUT_SDC=$(SLICE_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(SLICE_WORK)/reports/asap7/spu_slice/eco \
-	  openroad -exit -no_init -threads 7 flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_eco.log 2>&1
+	  openroad -exit -no_init -threads $(SLICE_ECO_THREADS) flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_eco.log 2>&1
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	$(SLICE_DO) FLOW_VARIANT=eco do-6_report
 	SWAP_DB=$(SLICE_ECO_RESULTS)/6_final.odb SWAP_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef SWAP_SDC=constraints/spu_slice.sdc \
 	  SWAP_OUTPUT_DB=$(SLICE_ECO_RESULTS)/6_1_fill.odb \
-	  openroad -exit -no_init -threads 7 flow/scripts/slice_vt_swap.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_vt_swap.log 2>&1
+	  openroad -exit -no_init -threads $(SLICE_ECO_THREADS) flow/scripts/slice_vt_swap.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_vt_swap.log 2>&1
 	$(SLICE_DO) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-slice-synth-fresh:
@@ -206,7 +212,7 @@ flow-slice-place-fresh:
 # One corner a session, read with the routed slice's own parasitics.
 build-slice-views: build-slice
 	$(STAGE) --stamp $(STAMPS)/slice_views --inputs $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.spef \
-	  flow/scripts/write_views.tcl constraints/spu_slice.sdc constraints/slice_budget.tcl \
+	  $(SLICE_SETTINGS) flow/scripts/write_views.tcl --settings='$(VIEW_CORNERS)' \
 	  --outputs $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/spu_slice_$(corner).lib) -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-views
 
@@ -225,33 +231,36 @@ build-top: build-slice-views
 	for corner in $(VIEW_CORNERS); do \
 	  cmp -s $(SLICE_VIEWS)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/spu_slice_$$corner.lib || cp $(SLICE_VIEWS)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/; \
 	done
-	$(STAGE) --stamp $(STAMPS)/top_synth --inputs $(RTL_FILES) flow/spu_top/config.mk constraints/spu_top.sdc \
+	$(STAGE) --stamp $(STAMPS)/top_synth --inputs $(RTL_FILES) $(TOP_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-fresh
 	$(STAGE) --stamp $(STAMPS)/top_place --inputs $(TOP_RESULTS)/1_2_yosys.v $(SLICE_ABSTRACT)/spu_slice.lef \
-	  flow/spu_top/config.mk flow/scripts/top_*.py $(TOP_PLACE_SCRIPTS) flow/scripts/scan_*.tcl flow/scripts/pdn_top.tcl \
+	  $(TOP_SETTINGS) flow/scripts/top_*.py $(TOP_PLACE_SCRIPTS) flow/scripts/scan_*.tcl flow/scripts/pdn_top.tcl \
+	  flow/scripts/check_supply.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-place-fresh
-	$(STAGE) --stamp $(STAMPS)/top_cts --inputs $(TOP_RESULTS)/3_place.odb flow/spu_top/config.mk \
+	$(STAGE) --stamp $(STAMPS)/top_cts --inputs $(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) \
 	  $(SLICE_ABSTRACT)/spu_slice_WC.lib flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/top_legalize.tcl \
 	  flow/scripts/top_scan_links.tcl \
 	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(TOP_DO) do-cts
-	$(STAGE) --stamp $(STAMPS)/top_route --inputs $(TOP_RESULTS)/4_cts.odb flow/spu_top/config.mk flow/scripts/top_legalize.tcl flow/scripts/pre_grt_top.tcl \
+	$(STAGE) --stamp $(STAMPS)/top_route --inputs $(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  flow/scripts/top_legalize.tcl flow/scripts/pre_grt_top.tcl \
 	  --outputs $(TOP_RESULTS)/5_route.odb -- $(TOP_DO) do-route
-	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/6_final.gds \
+	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  $(SLICE_ECO_RESULTS)/6_final.gds flow/scripts/pre_final_top.tcl \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_DO) do-finish do-gds
 	$(STAGE) --stamp $(STAMPS)/top_eco1 --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_ECO_SCRIPTS) constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib --settings='$(TOP_ECO1_SETTINGS) -threads $(TOP_ECO_THREADS)' \
 	  --outputs $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco1
 	$(STAGE) --stamp $(STAMPS)/top_eco2 --inputs $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_final.spef \
-	  $(TOP_ECO_SCRIPTS) constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib --settings='$(TOP_ECO2_SETTINGS) -threads $(TOP_ECO_THREADS)' \
 	  --outputs $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco2
 	$(STAGE) --stamp $(STAMPS)/top_eco3 --inputs $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.spef \
-	  $(TOP_ECO_SCRIPTS) constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib --settings='$(TOP_ECO3_SETTINGS) -threads $(TOP_ECO_THREADS)' \
 	  --outputs $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco3
 	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef \
-	  $(TOP_ECO_SCRIPTS) constraints/spu_top.sdc $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib --settings='$(TOP_ECO_SETTINGS) -threads $(TOP_ECO_THREADS)' \
 	  $(SLICE_ECO_RESULTS)/6_final.gds \
 	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco
@@ -269,6 +278,13 @@ build-top: build-slice-views
 # checks read). Each round's route ends with the top grid's M9 centre straps
 # (flow/scripts/top_grid_centre.tcl), which the first round lays.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
+TOP_ECO_THREADS = 8
+TOP_ECO1_SETTINGS =
+TOP_ECO2_SETTINGS = ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15
+TOP_ECO3_SETTINGS = ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_HOLD_RECOVER_PS=40 ECO_LONG_NET_SLEW_PS=280 \
+  ECO_LONG_NET_UPSIZE=1 ECO_HOP_MIN_UM=150 ECO_HOP_TOP=1 ECO_BRANCH_LATEST_PS=15 ECO_STATION_HOLD_EXTRA_PS=8
+TOP_ECO_SETTINGS = ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=0 ECO_SLICE_PIN_PS=0 ECO_SLICE_RING_PIN_PS=0 \
+  ECO_BRANCH_BALANCE=0
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco2
 # The third and fourth rounds' variants; other names keep a trial of a round apart.
 TOP_ECO3_VARIANT ?= eco3
@@ -284,7 +300,7 @@ define top_eco_retries
 	  mv $(1)/route_retry.odb $(1)/route_input.odb; \
 	  ECO_ROUTE_DB=$(1)/route_input.odb ECO_OUTPUT_DB=$(1)/6_1_fill.odb ECO_RETRY_DB=$(1)/route_retry.odb \
 	    ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(2) \
-	    openroad -exit -no_init -threads 8 flow/scripts/top_eco_route.tcl \
+	    openroad -exit -no_init -threads $(TOP_ECO_THREADS) flow/scripts/top_eco_route.tcl \
 	    > $(TOP_WORK)/logs/asap7/spu_top/$(2)/6_0_eco_route$$attempt.log 2>&1 || exit 1; \
 	done; \
 	if [ -f $(1)/route_retry.odb ]; then echo "top ECO $(2): the route still stops on DRT-1231 after three sessions"; exit 1; fi; \
@@ -295,9 +311,9 @@ flow-top-eco1:
 	mkdir -p $(TOP_ECO1_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco1 $(TOP_WORK)/logs/asap7/spu_top/eco1
 	rm -f $(TOP_ECO1_RESULTS)/6_1_fill.odb $(TOP_ECO1_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/eco1/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
-	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_OUTPUT_DB=$(TOP_ECO1_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO1_RESULTS)/route_retry.odb \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) $(TOP_ECO1_SETTINGS) ECO_OUTPUT_DB=$(TOP_ECO1_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO1_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO1_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco1 \
-	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco1/6_0_eco.log 2>&1
+	  openroad -exit -no_init -threads $(TOP_ECO_THREADS) flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco1/6_0_eco.log 2>&1
 	$(call top_eco_retries,$(TOP_ECO1_RESULTS),eco1)
 	cp $(TOP_ECO1_RESULTS)/6_1_fill.sdc $(TOP_ECO1_RESULTS)/6_final.sdc
 	$(TOP_DO) FLOW_VARIANT=eco1 do-6_report
@@ -306,10 +322,10 @@ flow-top-eco2:
 	mkdir -p $(TOP_ECO2_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/eco2 $(TOP_WORK)/logs/asap7/spu_top/eco2
 	rm -f $(TOP_ECO2_RESULTS)/6_1_fill.odb $(TOP_ECO2_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/eco2/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_ECO1_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
-	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_OUTPUT_DB=$(TOP_ECO2_RESULTS)/6_1_fill.odb \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) $(TOP_ECO2_SETTINGS) ECO_OUTPUT_DB=$(TOP_ECO2_RESULTS)/6_1_fill.odb \
 	  ECO_RETRY_DB=$(TOP_ECO2_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO2_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/eco2 \
-	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco2/6_0_eco.log 2>&1
+	  openroad -exit -no_init -threads $(TOP_ECO_THREADS) flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/eco2/6_0_eco.log 2>&1
 	$(call top_eco_retries,$(TOP_ECO2_RESULTS),eco2)
 	cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc
 	$(TOP_DO) FLOW_VARIANT=eco2 do-6_report
@@ -326,12 +342,10 @@ flow-top-eco3:
 	mkdir -p $(TOP_ECO3_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO3_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO3_VARIANT)
 	rm -f $(TOP_ECO3_RESULTS)/6_1_fill.odb $(TOP_ECO3_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO3_VARIANT)/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_ECO2_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO2_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
-	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_HOLD_RECOVER_PS=40 ECO_LONG_NET_SLEW_PS=280 \
-	  ECO_LONG_NET_UPSIZE=1 ECO_HOP_MIN_UM=150 ECO_HOP_TOP=1 ECO_BRANCH_LATEST_PS=15 \
-	  ECO_STATION_HOLD_EXTRA_PS=8 \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) $(TOP_ECO3_SETTINGS) \
 	  ECO_OUTPUT_DB=$(TOP_ECO3_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO3_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO3_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO3_VARIANT) \
-	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO3_VARIANT)/6_0_eco.log 2>&1
+	  openroad -exit -no_init -threads $(TOP_ECO_THREADS) flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO3_VARIANT)/6_0_eco.log 2>&1
 	$(call top_eco_retries,$(TOP_ECO3_RESULTS),$(TOP_ECO3_VARIANT))
 	cp $(TOP_ECO3_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_final.sdc
 	$(TOP_DO) FLOW_VARIANT=$(TOP_ECO3_VARIANT) do-6_report
@@ -347,11 +361,10 @@ flow-top-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco_route*.log
 	ECO_INPUT_DB=$(TOP_ECO3_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO3_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
-	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=0 ECO_SLICE_PIN_PS=0 ECO_SLICE_RING_PIN_PS=0 \
-	  ECO_BRANCH_BALANCE=0 \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) $(TOP_ECO_SETTINGS) \
 	  ECO_OUTPUT_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO_VARIANT) \
-	  openroad -exit -no_init -threads 8 flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco.log 2>&1
+	  openroad -exit -no_init -threads $(TOP_ECO_THREADS) flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO_VARIANT)/6_0_eco.log 2>&1
 	$(call top_eco_retries,$(TOP_ECO_RESULTS),$(TOP_ECO_VARIANT))
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_DO) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds

@@ -7,8 +7,10 @@ import subprocess
 import sys
 
 
-def digest(patterns):
+def digest(patterns, settings):
     total = hashlib.sha256()
+    if settings:
+        total.update(settings.encode())
     for pattern in patterns:
         paths = sorted(glob.glob(pattern))
         if not paths:
@@ -26,13 +28,15 @@ def main():
     parser.add_argument("--stamp", required=True)
     parser.add_argument("--inputs", nargs="+", required=True)
     parser.add_argument("--outputs", nargs="+", required=True)
+    # variables that the command passes to the tool, which live in no input file
+    parser.add_argument("--settings", default="")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command:
         sys.exit("stage: no command")
 
-    expected = digest(args.inputs)
+    expected = digest(args.inputs, args.settings)
     outputs_there = all(os.path.exists(path) for path in args.outputs)
     if outputs_there and os.path.exists(args.stamp):
         with open(args.stamp) as handle:
