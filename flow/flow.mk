@@ -156,44 +156,63 @@ build-slice:
 	$(STAGE) --stamp $(STAMPS)/slice_finish --inputs $(SLICE_RESULTS)/5_route.odb $(SLICE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- $(SLICE_DO) do-finish do-gds
 	$(STAGE) --stamp $(STAMPS)/slice_eco1 --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
-	  $(SLICE_SETTINGS) flow/scripts/slice_eco.tcl --settings='$(SLICE_ECO1_SETTINGS) -threads $(SLICE_ECO_THREADS)' \
+	  $(SLICE_SETTINGS) flow/scripts/slice_eco.tcl flow/scripts/slice_eco_route.tcl --settings='$(SLICE_ECO1_SETTINGS) -threads $(SLICE_ECO_THREADS)' \
 	  --outputs $(SLICE_ECO1_RESULTS)/6_final.odb $(SLICE_ECO1_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-eco1
 	$(STAGE) --stamp $(STAMPS)/slice_eco --inputs $(SLICE_ECO1_RESULTS)/6_final.odb $(SLICE_ECO1_RESULTS)/6_final.spef \
-	  $(SLICE_SETTINGS) flow/scripts/slice_eco.tcl flow/scripts/slice_vt_swap.tcl --settings='$(SLICE_ECO_SETTINGS) -threads $(SLICE_ECO_THREADS)' \
+	  $(SLICE_SETTINGS) flow/scripts/slice_eco.tcl flow/scripts/slice_eco_route.tcl flow/scripts/slice_vt_swap.tcl --settings='$(SLICE_ECO_SETTINGS) -threads $(SLICE_ECO_THREADS)' \
 	  --outputs $(SLICE_ECO_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-eco
 
 # ECO on the routed slice for hold and slew (flow/scripts/slice_eco.tcl), in two
 # rounds, each read with the flow's own extraction at every corner. The first
-# splits slow clock leaves, repairs slew and hold and routes the whole slice
-# again along the incremental global route (variant eco1). Its new wires moved
-# fast-corner hold by about 15 ps, so a second round repairs hold alone, with
-# a margin of 6 ps, and routes the whole slice again too (variant eco, which
-# every later step reads). Routing only the changed nets and their neighbours
-# stopped on DRT-1231 in its second pass. Its new wires left one net over its
-# slew limit, whose driver then takes its SLVT flavour (slice_vt_swap.tcl),
-# which needs no new wire. Each round is a stage of its own, so that an
-# interrupted build keeps the first round's three hours.
+# splits slow clock leaves, repairs slew and hold and routes again the nets that
+# its edits touched and those of their neighbours (variant eco1). The new wires
+# move fast-corner hold, so a second round repairs hold alone, with a margin of
+# 6 ps (variant eco, which every later step reads). A route that stops on
+# DRT-1231 goes on in sessions of its own (flow/scripts/slice_eco_route.tcl).
+# A net that the new wires leave over its slew limit then has its driver take
+# its SLVT flavour (slice_vt_swap.tcl), which needs no new wire.
+# Each round is a stage of its own, so that an interrupted build keeps the
+# first round.
 SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/eco1
 SLICE_ECO_THREADS = 7
-SLICE_ECO1_SETTINGS = ECO_REROUTE=all
-SLICE_ECO_SETTINGS = ECO_REROUTE=all ECO_HOLD_MARGIN_PS=6 ECO_LEAF_SLEW_PS=60
+SLICE_ECO1_SETTINGS =
+SLICE_ECO_SETTINGS = ECO_HOLD_MARGIN_PS=6 ECO_LEAF_SLEW_PS=60
+# A detailed route that stops on DRT-1231 is carried on in sessions of its own,
+# up to three, each after the named pins' nets and their neighbours' lost their wires.
+define slice_eco_retries
+	for attempt in 1 2 3; do \
+	  [ -f $(1)/route_retry.odb ] || break; \
+	  mv $(1)/route_retry.odb $(1)/route_input.odb; \
+	  ECO_ROUTE_DB=$(1)/route_input.odb ECO_OUTPUT_DB=$(1)/6_1_fill.odb ECO_RETRY_DB=$(1)/route_retry.odb \
+	    ECO_REPORT_DIR=$(SLICE_WORK)/reports/asap7/spu_slice/$(2) \
+	    openroad -exit -no_init -threads $(SLICE_ECO_THREADS) flow/scripts/slice_eco_route.tcl \
+	    > $(SLICE_WORK)/logs/asap7/spu_slice/$(2)/6_0_eco_route$$attempt.log 2>&1 || exit 1; \
+	done; \
+	if [ -f $(1)/route_retry.odb ]; then echo "slice ECO $(2): the route still stops on DRT-1231 after three sessions"; exit 1; fi; \
+	rm -f $(1)/route_input.odb; test -f $(1)/6_1_fill.odb
+endef
 flow-slice-eco1:
 	mkdir -p $(SLICE_ECO1_RESULTS) $(SLICE_WORK)/reports/asap7/spu_slice/eco1 $(SLICE_WORK)/logs/asap7/spu_slice/eco1
+	rm -f $(SLICE_ECO1_RESULTS)/6_1_fill.odb $(SLICE_ECO1_RESULTS)/route_retry.odb $(SLICE_WORK)/logs/asap7/spu_slice/eco1/6_0_eco_route*.log
 	ECO_INPUT_DB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SDC=constraints/spu_slice.sdc \
 	  $(SLICE_ECO1_SETTINGS) ECO_OUTPUT_DB=$(SLICE_ECO1_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(SLICE_ECO1_RESULTS)/6_1_fill.sdc \
+	  ECO_RETRY_DB=$(SLICE_ECO1_RESULTS)/route_retry.odb \
 	  ECO_REPORT_DIR=$(SLICE_WORK)/reports/asap7/spu_slice/eco1 \
 	  openroad -exit -no_init -threads $(SLICE_ECO_THREADS) flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco1/6_0_eco.log 2>&1
+	$(call slice_eco_retries,$(SLICE_ECO1_RESULTS),eco1)
 	cp $(SLICE_ECO1_RESULTS)/6_1_fill.sdc $(SLICE_ECO1_RESULTS)/6_final.sdc
 	$(SLICE_DO) FLOW_VARIANT=eco1 do-6_report
 
 flow-slice-eco:
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_WORK)/reports/asap7/spu_slice/eco $(SLICE_WORK)/logs/asap7/spu_slice/eco
+	rm -f $(SLICE_ECO_RESULTS)/6_1_fill.odb $(SLICE_ECO_RESULTS)/route_retry.odb $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_eco_route*.log
 	ECO_INPUT_DB=$(SLICE_ECO1_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_ECO1_RESULTS)/6_final.spef ECO_SDC=constraints/spu_slice.sdc \
-	  $(SLICE_ECO_SETTINGS) ECO_OUTPUT_DB=$(SLICE_ECO_RESULTS)/6_1_fill.odb \
+	  $(SLICE_ECO_SETTINGS) ECO_OUTPUT_DB=$(SLICE_ECO_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(SLICE_ECO_RESULTS)/route_retry.odb \
 	  ECO_OUTPUT_SDC=$(SLICE_ECO_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(SLICE_WORK)/reports/asap7/spu_slice/eco \
 	  openroad -exit -no_init -threads $(SLICE_ECO_THREADS) flow/scripts/slice_eco.tcl > $(SLICE_WORK)/logs/asap7/spu_slice/eco/6_0_eco.log 2>&1
+	$(call slice_eco_retries,$(SLICE_ECO_RESULTS),eco)
 	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
 	$(SLICE_DO) FLOW_VARIANT=eco do-6_report
 	SWAP_DB=$(SLICE_ECO_RESULTS)/6_final.odb SWAP_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef SWAP_SDC=constraints/spu_slice.sdc \
@@ -377,4 +396,43 @@ flow-top-place-fresh:
 	$(MAKE) --no-print-directory -f flow/flow.mk $(TOP_WORK)/floorplan.mk
 	$(TOP_DO) do-floorplan do-place
 
-build-all: build-top
+# HAND-OFF VIEWS
+# The top's Liberty for each corner, LEF and netlist from its final database
+# in functional mode, and its SDC as read in each mode at each corner, since the
+# stream delays depend on the corner's clock arrival. handoff gathers these and
+# the slice's views with both levels' GDS and SPEF in build/handoff.
+TOP_VIEWS_DIR = $(FLOW_BUILD)/spu_top_views
+HANDOFF = build/handoff
+VIEW_MODES = func shift
+
+.PHONY: build-top-views flow-top-views handoff
+
+build-top-views: build-top
+	$(STAGE) --stamp $(STAMPS)/top_views --inputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+	  $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib flow/scripts/write_views.tcl \
+	  --settings='$(VIEW_CORNERS) $(VIEW_MODES)' \
+	  --outputs $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/spu_top_$(corner).lib \
+	    $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS_DIR)/spu_top_$(mode)_$(corner).sdc)) -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-views
+
+flow-top-views:
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS=$$corner VIEW_MODE=$$mode VIEW_DB=6_final.odb \
+	    VIEW_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) VIEW_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_$${mode}_$$corner || exit 1; \
+	done; done
+
+handoff: build-top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/spu_slice $(HANDOFF)/spu_top
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(HANDOFF)/spu_slice/spu_slice.gds
+	cp $(SLICE_ECO_RESULTS)/6_final.spef $(HANDOFF)/spu_slice/spu_slice.spef
+	cp $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice.v $(SLICE_VIEWS)/spu_slice_*.lib $(HANDOFF)/spu_slice/
+	cp constraints/spu_slice.sdc constraints/slice_budget.tcl $(HANDOFF)/spu_slice/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/spu_top/spu_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/spu_top/spu_top.spef
+	cp $(TOP_VIEWS_DIR)/spu_top.lef $(TOP_VIEWS_DIR)/spu_top.v $(TOP_VIEWS_DIR)/spu_top_*.lib \
+	  $(TOP_VIEWS_DIR)/spu_top_*.sdc $(HANDOFF)/spu_top/
+	ls -l $(HANDOFF)/spu_slice $(HANDOFF)/spu_top
+
+build-all: build-top-views

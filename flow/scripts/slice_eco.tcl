@@ -331,19 +331,13 @@ puts "slice_eco: [dict size $changed] changed nets, $destroyed wires taken out"
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORT_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(ECO_REPORT_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# FILL AND SUPPLIES
-filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
-global_connect
-check_placement
-
-# RESULT
-write_db $::env(ECO_OUTPUT_DB)
+# The constraints as the repairs left them; routing changes none of them.
 write_sdc -no_timestamp $::env(ECO_OUTPUT_SDC)
 
-set violations [drt::detailed_route_num_drvs]
-puts "slice_eco: $violations routing violations"
-if {$violations > 0} {
-  error "slice_eco: detailed routing left $violations violations"
-}
+# DETAILED ROUTING, FILL AND RESULT (flow/scripts/slice_eco_route.tcl), in this
+# session first. If the router stops on DRT-1231, that script takes out the
+# named pins' nets and their neighbours' too and writes the database for a
+# session of its own (see flow/flow.mk).
+set ::eco_route_in_session 1
+source [file join [file dirname [info script]] slice_eco_route.tcl]

@@ -3,31 +3,51 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# CONSTRAINTS
-# The views are written from the block's own SDC as it stands after the tree,
-# with one corner loaded and no driving cell on the inputs.
 if {[llength $::env(CORNERS)] != 1} {
   error "write_views: one corner a session, got $::env(CORNERS)"
 }
 set corner $::env(CORNERS)
-set ::env(SLICE_VIEWS) 1
+set design $::env(DESIGN_NAME)
+
+# PARASITICS
+proc read_view_parasitics {} {
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+read_view_parasitics
+
+# CONSTRAINTS
+# The views are written from the block's own SDC as it stands after the tree,
+# with one corner loaded and no driving cell on the inputs. The top's SDC
+# measures the clock arrival as it is read, so the parasitics come first, and
+# they are read again after it because loads set later are timed only then.
+set ::env([dict get {spu_slice SLICE_VIEWS spu_top TOP_VIEWS} $design]) 1
+set mode ""
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+  set mode $::env(VIEW_MODE)
+  set ::env(SIGNOFF_MODE) $mode
+}
 set ::clock_tree_built 1
 source $::env(SPU_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-
-# PARASITICS
-if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+read_view_parasitics
 
 # VIEWS
+# The slice's views come from its implementation mode, the top's Liberty from
+# its functional mode, and the top's SDC from each mode in turn.
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name spu_slice_$corner -cell_name spu_slice $::env(VIEW_DIR)/spu_slice_$corner.lib
-if {$corner eq "WC"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/spu_slice.lef
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEW_DIR)/spu_slice.v
+if {$mode eq "" || $mode eq "func"} {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
+  if {$corner eq "WC"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEW_DIR)/$design.v
+  }
 }
-puts "write_views: $corner written to $::env(VIEW_DIR)"
+if {$mode ne ""} {
+  write_sdc -no_timestamp $::env(VIEW_DIR)/${design}_${mode}_$corner.sdc
+}
+puts "write_views: $design $mode $corner written to $::env(VIEW_DIR)"
