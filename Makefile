@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SLICE_PLACED = build/flow/spu_slice/results/asap7/spu_slice/base/3_3_place_gp.odb
 TOP_NETLIST = build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v
 
-.PHONY: all ci model cases cases-check function-slice function-top early-slice early-top signoff
+.PHONY: all ci model cases cases-check function-slice function-top function-rates early-slice early-top signoff
 
 all: ci
 
@@ -33,6 +33,43 @@ function-slice:
 function-top:
 	signoff run signoff/spu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 
+# The throughput runs at both ends of the accepted MULTIPLIERS range, each on a bench built from a
+# copy of the package with the value replaced. The sign-off bench runs only the delivered setting.
+RATES = build/rates
+RATE_SETTINGS = 2 4
+RATE_SOURCES = rtl/spu_slice_pkg.sv $(filter-out rtl/spu_pkg.sv rtl/spu_slice_pkg.sv,$(wildcard rtl/*.sv)) \
+	$(wildcard sim/*.sv) tb/spu_tb.sv
+
+$(RATES)/%/obj/Vspu_tb: rtl/spu_pkg.sv $(RATE_SOURCES) checks/cell_models.py
+	mkdir -p $(RATES)/$*
+	sed 's/localparam int MULTIPLIERS = [0-9]*;/localparam int MULTIPLIERS = $*;/' rtl/spu_pkg.sv > $(RATES)/$*/spu_pkg.sv
+	grep -q 'localparam int MULTIPLIERS = $*;' $(RATES)/$*/spu_pkg.sv
+	python3 -c 'import sys; sys.path.insert(0, "checks"); import cell_models; print(cell_models.clock_gate_models())' \
+		> $(RATES)/$*/cells.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --assert -j 4 --x-assign unique --x-initial unique \
+		--top-module spu_tb --Mdir $(RATES)/$*/obj $(RATES)/$*/cells.v $(RATES)/$*/spu_pkg.sv $(RATE_SOURCES) \
+		> $(RATES)/$*/build.log 2>&1 || { grep '^%Error' $(RATES)/$*/build.log | head -20; exit 1; }
+	touch $@
+
+function-rates: $(foreach setting,$(RATE_SETTINGS),$(RATES)/$(setting)/obj/Vspu_tb)
+	@failed=""; \
+	for setting in $(RATE_SETTINGS); do \
+		for test in workload rates; do \
+			log=$(RATES)/$$setting/$$test.log; \
+			timeout 600 $(RATES)/$$setting/obj/Vspu_tb +verilator+seed+1 +test=$$test +period_ns=1.06667 > $$log 2>&1; \
+			code=$$?; \
+			grep -e '^FIGURE' -e 'product time' -e '^BENCH FAIL' $$log | sed "s/^/MULTIPLIERS=$$setting $$test: /"; \
+			if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e 'BENCH FAIL' -e '^%Error' $$log; then \
+				echo "MULTIPLIERS=$$setting $$test: pass"; \
+			else \
+				echo "MULTIPLIERS=$$setting $$test: FAIL (exit $$code, log $$log)"; \
+				failed="$$failed $$setting/$$test"; \
+			fi; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "function-rates: failed:$$failed"; exit 1; fi; \
+	echo "function-rates: every run passed"
+
 # EARLY CHECKS
 early-slice: flow-ci
 	signoff run signoff/spu_slice.toml --early $(SLICE_PLACED) --out $(SIGNOFF_OUT)/early_slice
@@ -41,8 +78,8 @@ early-top: flow-top-synth
 	signoff run signoff/spu_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
 
 # CI
-ci: model cases-check function-top function-slice early-slice early-top
-	@echo "ci: 6 passed, 0 failed"
+ci: model cases-check function-top function-slice function-rates early-slice early-top
+	@echo "ci: 7 passed, 0 failed"
 
 # SIGN-OFF
 # Rebuilds both levels to GDS where their inputs changed, then runs the sign-off

@@ -119,16 +119,6 @@ def full_window_sizes(rng, low=2, high=8):
             return sizes
 
 
-def sizes_to_total(rng, total, low=2, high=8):
-    weights = {2: 3, 3: 4, 4: 4, 5: 3, 6: 2, 7: 1, 8: 1}
-    sizes = []
-    while sum(sizes) < total:
-        room = total - sum(sizes)
-        options = [c for c in range(low, high + 1) if c <= room and room - c != 1]
-        sizes.append(rng.choices(options, [weights.get(c, 1) for c in options])[0])
-    return sizes
-
-
 def spread_cameras(rng, sizes, cameras, distance=2):
     """Cameras for every observation so that a slice never repeats one within distance."""
     slices = dealt_slices(sizes)
@@ -250,14 +240,9 @@ class CaseSet:
 def run_workload(cases):
     rng = cases.rng
     values = Values(rng, special=0.0)
-
-    # window 0 full, window 1 about half, each with one vector
     sizes = full_window_sizes(rng)
-    window = cases.add_window(model.window_beats(64, build_points(values, spread_cameras(rng, sizes, 64))), 0)
-    cases.add_vector(window, random_p(values, 64))
-
-    sizes = sizes_to_total(rng, 1024)
-    window = cases.add_window(model.window_beats(64, build_points(values, spread_cameras(rng, sizes, 64))), 0)
+    cameras = spread_cameras(rng, sizes, 64, distance=1)
+    window = cases.add_window(model.window_beats(64, build_points(values, cameras)), 0)
     cases.add_vector(window, random_p(values, 64))
 
 
@@ -570,6 +555,19 @@ def run_ring(cases):
     cases.add_vector(window, random_p(values, 1))                     # 6
 
 
+def run_rates(cases):
+    rng = cases.rng
+    values = Values(rng, special=0.0)
+    for points, size in [(64, 1), (64, 2), (32, 8), (8, 32), (1, 256)]:
+        sizes = [size] * (points * model.SLICES)
+        slices = dealt_slices(sizes)
+        if any(slices.count(s) != points for s in range(model.SLICES)):
+            raise ValueError(f"rates: {points} points of {size} are not dealt evenly")
+        cameras = spread_cameras(rng, sizes, 64, distance=1)
+        window = cases.add_window(model.window_beats(64, build_points(values, cameras)), 0)
+        cases.add_vector(window, random_p(values, 64))
+
+
 RUNS = [
     ("workload", run_workload),
     ("windows", run_windows),
@@ -583,6 +581,7 @@ RUNS = [
     ("ring_reset", run_ring_reset),
     ("reset_lengths", run_reset_lengths),
     ("ring", run_ring),
+    ("rates", run_rates),
 ]
 
 

@@ -874,21 +874,46 @@ module spu_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_workload();
-    int time_full;
-    int time_half;
-    int busy_full = window_word(0, 4);
-    int busy_half = window_word(1, 4);
+    int busiest = window_word(0, 4);
     real per_observation;
     load_window(0);
     run_vector(0);
-    time_full = product_time;
-    load_window(1);
-    run_vector(1);
-    time_half = product_time;
-    per_observation = real'(time_full - time_half) / real'(busy_full - busy_half);
-    $display("product time %0d cycles with %0d observations in the busiest slice", time_full, busy_full);
-    $display("product time %0d cycles with %0d observations in the busiest slice", time_half, busy_half);
+    per_observation = real'(product_time) / real'(busiest);
+    $display("product time %0d cycles with %0d observations in the busiest slice", product_time, busiest);
     $display("FIGURE cycles_per_observation %.2f", per_observation);
+    if (per_observation * spu_pkg::MULTIPLIERS > 40.5) begin
+      fail($sformatf("%.2f cycles an observation times %0d multipliers is over 40.5",
+                     per_observation, spu_pkg::MULTIPLIERS));
+    end
+  endtask
+
+  // Each window fills every slice with points of one size. A slice holding a single point is reported
+  // but not judged, because no scatter of pass two can start before that point's u is complete.
+  task automatic test_rates();
+    int busiest;
+    int observations;
+    int points;
+    real formula;
+    real ratio;
+    string shape;
+    for (int window = 0; window < 5; window++) begin
+      load_window(window);
+      run_vector(window);
+      busiest = window_word(window, 7);
+      observations = window_word(window, 8 + busiest);
+      points = window_word(window, 16 + busiest);
+      formula = real'(36 * observations + 9 * points) / real'(spu_pkg::MULTIPLIERS);
+      ratio = real'(product_time) / formula;
+      shape = $sformatf("%0d points of %0d", points, observations / points);
+      if (points == 1) begin
+        shape = $sformatf("1 point of %0d", observations);
+      end
+      $display("%s a slice: product time %0d cycles, formula %.1f, ratio %.3f", shape, product_time, formula, ratio);
+      if (points > 1 && (ratio < 0.85 || ratio > 1.15)) begin
+        fail($sformatf("%s a slice take %0d cycles, %.1f %% off the formula's %.1f",
+                       shape, product_time, 100.0 * (ratio - 1.0), formula));
+      end
+    end
   endtask
 
   task automatic test_windows();
@@ -1446,6 +1471,7 @@ module spu_tb;
       "ring_reset": test_ring_reset();
       "reset_lengths": test_reset_lengths();
       "ring": test_ring();
+      "rates": test_rates();
       default: fatal($sformatf("no test named %s", test));
     endcase
 
