@@ -17,10 +17,10 @@ TOP_FINAL_NETLIST ?= $(CHECKS_TOP)/6_final.v
 TOP_FINAL_SPEF ?= $(CHECKS_TOP)/6_final.spef
 TOP_SYNTH_NETLIST ?= build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v
 
-# Agreed mean clock arrival at the top's port registers, in ps. The fast
-# corner's figure is the mean that the first routed tree gave (top run 13).
-PORT_ARRIVAL_SS ?= 550
-PORT_ARRIVAL_FF ?= 478
+# The neighbours' clock arrival in ps, as constraints/spu_top.sdc times the
+# stream ports against it.
+PORT_ARRIVAL_SS ?= 600
+PORT_ARRIVAL_FF ?= 420
 
 # Keep the whole log and show it, failing or not.
 checks_log = > $(1) 2>&1 || { cat $(1); exit 1; }; cat $(1)

@@ -60,6 +60,7 @@ if {[catch {
 
   # CONSTRAINTS
   set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
   set ::clock_tree_built 1
   source $sdc
   set_propagated_clock [all_clocks]
@@ -279,8 +280,8 @@ if {[catch {
 
   # PORT REGISTERS
   # Registers that a clk port reaches, or that reach one, through logic alone.
-  # Their mean arrival is agreed with the neighbouring blocks, so each must sit
-  # within the window of the figure given in CLOCK_PORT_TARGET (ps).
+  # Each must sit within the window of the neighbours' arrival at the corner,
+  # given in CLOCK_PORT_TARGET (ps), which the stream ports are timed against.
   if {$level eq "spu_top"} {
     set inputs [get_ports {jac_tdata* jac_tvalid jac_tlast p_tdata* p_tvalid p_tlast sp_tready}]
     set outputs [get_ports {jac_tready p_tready sp_tdata* sp_tvalid sp_tlast}]
@@ -316,7 +317,7 @@ if {[catch {
     } else {
       puts [format "port registers: %d on clk, arrival min %.1f max %.1f mean %.1f ps" $count $low $high $mean]
       if {![info exists ::env(CLOCK_PORT_TARGET)] || ![string is double -strict $::env(CLOCK_PORT_TARGET)]} {
-        fail "no agreed port register arrival given in CLOCK_PORT_TARGET for $corner"
+        fail "no neighbours' arrival given in CLOCK_PORT_TARGET for $corner"
       } else {
         set target $::env(CLOCK_PORT_TARGET)
         set strays 0

@@ -68,6 +68,7 @@ if {[catch {
   read_corner_libraries $corner
   read_db [required_file SLEW_DB]
   set ::env(SIGNOFF_MODE) $mode
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
   set ::clock_tree_built 1
   source $sdc
   set_propagated_clock [all_clocks]

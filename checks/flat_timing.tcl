@@ -16,6 +16,14 @@ proc finish {} {
   exit 0
 }
 
+proc read_flat_parasitics {slices} {
+  read_spef [required_file FLAT_TOP_SPEF]
+  set slice_spef [required_file FLAT_SLICE_SPEF]
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $slice_spef
+  }
+}
+
 # INPUTS
 # One mode and one corner a session. SS is timed for setup and hold, FF for hold.
 if {[catch {
@@ -34,9 +42,7 @@ if {[catch {
   }
 
   set ::env(SIGNOFF_MODE) $mode
-  set ::clock_tree_built 1
-  source constraints/spu_top.sdc
-  set_propagated_clock [all_clocks]
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
 
   # FLAT_TOP_SPEF=none tries the script before extraction, and always fails.
   if {![info exists ::env(FLAT_TOP_SPEF)] || $::env(FLAT_TOP_SPEF) eq ""} {
@@ -44,12 +50,18 @@ if {[catch {
   }
   set parasitics none
   if {$::env(FLAT_TOP_SPEF) ne "none"} {
-    read_spef [required_file FLAT_TOP_SPEF]
-    set slice_spef [required_file FLAT_SLICE_SPEF]
-    foreach slice $slices {
-      read_spef -path [get_full_name $slice] $slice_spef
-    }
+    read_flat_parasitics $slices
     set parasitics extracted
+  }
+
+  # The SDC offsets the stream ports by the mean clock arrival that it measures,
+  # so it is read with the parasitics in place, and they are read again after
+  # it because the port loads are timed only from then on.
+  set ::clock_tree_built 1
+  source constraints/spu_top.sdc
+  set_propagated_clock [all_clocks]
+  if {$parasitics eq "extracted"} {
+    read_flat_parasitics $slices
   }
 } message]} {
   fail "cannot set up the design: $message"

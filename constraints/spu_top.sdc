@@ -67,43 +67,94 @@ if {[llength $macro_cells]} {
 }
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# The timing views for the chip are written without a driving cell, because
+# the block that drives each input brings its own.
+if {![info exists ::env(TOP_VIEWS)] || $::env(TOP_VIEWS) ne "1"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 set_load 10.0 [all_outputs]
+
+# NEIGHBOURS' CLOCK
+# The stream ports are timed against the clock of the PCG engine and the
+# linearization block, which are balanced to 600 ps of insertion at SS. At FF
+# their trees are taken to shrink as this block's own does (run 26: port
+# registers at 388.5 ps against 555.5 ps at SS), so 420 ps. Each stream delay is
+# offset by that arrival less our own mean, only ever toward the harder check:
+# a -max never falls below its budget and a -min never rises above 0. With
+# several corners in one session the worst offsets of all of them apply. The
+# typical corner is timed from our own mean.
+set neighbour_arrival(slow) 600.0
+set neighbour_arrival(fast) 420.0
+
+proc corner_role {name} {
+  if {[llength [sta::scenes]] == 1 && [info exists ::env(SIGNOFF_ROLE)]} {
+    return $::env(SIGNOFF_ROLE)
+  }
+  switch -regexp -- $name {
+    {^(SS|WC)} { return slow }
+    {^(FF|BC)} { return fast }
+    {^(TT|TC)} { return typical }
+  }
+  error "spu_top.sdc: corner $name has no known role; set SIGNOFF_ROLE"
+}
+
+set neighbour_later 0.0
+set neighbour_earlier 0.0
+foreach neighbour_scene [sta::scenes] {
+  set own_arrival [mean_clock_arrival clk $neighbour_scene]
+  # before the tree every register sits at the clock edge
+  if {$own_arrival == 0.0} {
+    continue
+  }
+  set neighbour_role [corner_role $neighbour_scene]
+  if {![info exists neighbour_arrival($neighbour_role)]} {
+    continue
+  }
+  set neighbour_offset [expr {$neighbour_arrival($neighbour_role) - $own_arrival}]
+  set neighbour_later [expr {max($neighbour_later, $neighbour_offset)}]
+  set neighbour_earlier [expr {min($neighbour_earlier, $neighbour_offset)}]
+}
 
 # PORT BUDGETS
 # Delays are the functional budgets in ps, and shift mode keeps the same share of
 # its period. scan_en holds still through a whole shift, so it brings no
 # transition within a cycle and is timed from the clock edge. The tester takes
-# 30% of a shift cycle at the scan ports, so that the repeaters along the strip
-# and the margins fit beside the slices' own 60% of it.
+# 30% of a shift cycle at the scan ports and the slices take 40% of it, which
+# leaves 30% (3 ns) for the repeaters along the strip and the margins.
 set scale [expr {$period(clk) / 1066.67}]
 set outside(clk) [at_mean_arrival clk]
 set outside(ring_clk) [at_mean_arrival ring_clk]
 set top_budget [list \
-  {jac_tdata[*] jac_tvalid jac_tlast}     clk      input  587.0 \
-  {jac_tready}                            clk      output 587.0 \
-  {p_tdata[*] p_tvalid p_tlast sp_tready} clk      input  427.0 \
-  {sp_tdata[*] sp_tvalid sp_tlast}        clk      output 480.0 \
-  {p_tready}                              clk      output 480.0 \
-  {ring_in_data[*] ring_in_valid}         ring_clk input  5000.0 \
-  {ring_out_data[*] ring_out_valid}       ring_clk output 5000.0 \
-  {scan_en}                               clk      input  0.0 \
-  [chain_ports scan_in 2 105]              clk      input  320.0 \
-  [chain_ports scan_out 2 105]             clk      output 320.0 \
-  [chain_ports scan_in 0 1]               ring_clk input  3000.0 \
-  [chain_ports scan_out 0 1]              ring_clk output 3000.0 \
+  {jac_tdata[*] jac_tvalid jac_tlast}     clk      input  587.0  stream \
+  {jac_tready}                            clk      output 587.0  stream \
+  {p_tdata[*] p_tvalid p_tlast sp_tready} clk      input  427.0  stream \
+  {sp_tdata[*] sp_tvalid sp_tlast}        clk      output 480.0  stream \
+  {p_tready}                              clk      output 480.0  stream \
+  {ring_in_data[*] ring_in_valid}         ring_clk input  5000.0 own \
+  {ring_out_data[*] ring_out_valid}       ring_clk output 5000.0 own \
+  {scan_en}                               clk      input  0.0    own \
+  [chain_ports scan_in 2 105]              clk      input  320.0  own \
+  [chain_ports scan_out 2 105]             clk      output 320.0  own \
+  [chain_ports scan_in 0 1]               ring_clk input  3000.0 own \
+  [chain_ports scan_out 0 1]              ring_clk output 3000.0 own \
 ]
-foreach {patterns clock direction delay} $top_budget {
+foreach {patterns clock direction delay reference} $top_budget {
   if {$clock eq "clk"} {
     set delay [expr {$delay * $scale}]
   }
+  set later 0.0
+  set earlier 0.0
+  if {$reference eq "stream"} {
+    set later $neighbour_later
+    set earlier $neighbour_earlier
+  }
   set ports [matched_ports $patterns]
   if {$direction eq "input"} {
-    set_input_delay {*}$outside($clock) -max $delay $ports
-    set_input_delay {*}$outside($clock) -min 0 $ports
+    set_input_delay {*}$outside($clock) -max [expr {$delay + $later}] $ports
+    set_input_delay {*}$outside($clock) -min $earlier $ports
   } else {
-    set_output_delay {*}$outside($clock) -max $delay $ports
-    set_output_delay {*}$outside($clock) -min 0 $ports
+    set_output_delay {*}$outside($clock) -max [expr {$delay - $earlier}] $ports
+    set_output_delay {*}$outside($clock) -min [expr {-$later}] $ports
   }
 }
 

@@ -76,11 +76,13 @@ SR-1   In-order dealing refused 256 points of 5        serious   Dealing is leas
                                                                  accepting it needs points split across
                                                                  slices, which is not built. Listed as
                                                                  open.
-SR-2   Port budgets count from our own mean arrival,   serious   The port registers' mean arrival is an      clock report: port registers
-       but nothing pins that arrival to the                      agreed figure per corner (550 ps at SS),    within 30 ps of the agreed
-       neighbours' 600 ps figure. At 480 ps an S*p               held within 30 ps, and ports are timed      figure at each corner
-       bit changes 70 ps before the PCG engine's                 against an outside clock at that latency.
-       hold window closes.
+SR-2   Port budgets count from our own mean arrival,   serious   Stream ports are timed against the          clock report: every port
+       but nothing pins that arrival to the                      neighbours' clock, 600 ps at SS from the    register at 570 to 600 ps at
+       neighbours' 600 ps figure. At 480 ps an S*p               specification's clock targets and 420 ps    SS and 390 to 450 ps at FF;
+       bit changes 70 ps before the PCG engine's                 at FF (run 26's FF to SS ratio of 0.70).    sign-off setup at SS and hold
+       hold window closes.                                       Each delay is offset by the neighbours'     at SS and FF of the stream
+                                                                 arrival minus our mean register arrival,    ports, in both modes
+                                                                 only ever making a check harder.
 SR-3   A short p vector either hung the PCG engine or  serious   No product runs. The block answers with N   bench ``p_length``
        gave a product on stale p.                                beats of quiet NaN, sets ``P_SHORT`` and
                                                                  returns to READY with the window loaded.

@@ -160,12 +160,14 @@ The window is refused with the ``FORMAT`` error when any of these is seen, and w
   missing there, or a total of observations that differs from the header's.
 
 Checks are made in stream order, so a window is refused at its first bad beat, and the total of
-observations is compared only at the last beat. A first beat other than a header in EMPTY or READY
-starts a window that is refused with ``FORMAT``, and in READY it discards the loaded window.
+observations is compared only at the last beat. If one beat breaks a format rule and dealing fails
+on it too, only ``FORMAT`` is set. A first beat other than a header in EMPTY or READY starts a
+window that is refused with ``FORMAT``, and in READY it discards the loaded window.
 
-A refused window leaves no window loaded. The rest of its beats are accepted and dropped up to
-and including the beat with ``jac_tlast``. The error flag is sticky until it is cleared over the
-ring or by core reset. The p stream is not accepted until a window has loaded without error.
+A refused window leaves no window loaded. The rest of its beats are accepted and dropped up to and
+including the beat with ``jac_tlast``. The error bit is set within 4 cycles of the bad beat and is
+sticky until it is cleared over the ring or by core reset. The p stream is not accepted until a
+window has loaded without error.
 
 p and S*p streams
 ~~~~~~~~~~~~~~~~~
@@ -204,11 +206,12 @@ ANSWER     0                0             READY once the last NaN beat has trans
 After the beat with ``jac_tlast``, ``jac_tready`` stays low for up to three cycles while the
 window is judged, and only then does the phase become READY or EMPTY.
 
-In READY at most one of the two readies is high in any cycle, and p goes first. In each cycle of
-READY the controller samples both valids. If ``p_tvalid`` was high, ``p_tready`` is high in the
-next cycle. Otherwise, if ``jac_tvalid`` was high, ``jac_tready`` is high in the next cycle. So
-with both valid from the same cycle, the p vector runs first against the loaded window, and the
-new window loads after the answer. A header that transfers in READY discards the loaded window.
+In READY at most one of the two readies is high in any cycle, and p goes first. Both readies are low
+in the first cycle of READY. In each cycle of READY the controller samples both valids. If
+``p_tvalid`` was high, ``p_tready`` is high in the next cycle. Otherwise, if ``jac_tvalid`` was
+high, ``jac_tready`` is high in the next cycle. So with both valid from the same cycle, the p vector
+runs first against the loaded window, and the new window loads after the answer. A header that
+transfers in READY discards the loaded window.
 
 Note that a ready may fall while its valid is high, as AXI4-Stream allows.
 
@@ -271,10 +274,11 @@ Slice node registers:
 reg   name            access  contents
 ====  ==============  ======  ======================================================
 0     ``OBS_LO``      RO      observations of the slice in the last product, [7:0]
-1     ``OBS_HI``      RO      the same count, bit 8 in bit 0
-2     ``POINTS``      RO      points of the slice in the last product
-3     ``CYCLES_LO``   RO      cycles from the start to the end of the last product, [7:0],
-                              saturating at 65535
+1     ``OBS_HI``      RO      the same count, bit 8 in bit 0, other bits read 0
+2     ``POINTS``      RO      points of the slice in the last product, [6:0], other bits
+                              read 0
+3     ``CYCLES_LO``   RO      ``clk`` cycles from ``START`` at the slice to ``done`` rising
+                              in the last product, [7:0], saturating at 65535
 4     ``CYCLES_HI``   RO      the same count, [15:8]
 ====  ==============  ======  ======================================================
 
@@ -288,43 +292,59 @@ ring.
 Clock arrival
 -------------
 
-The stream budgets count from the mean clock arrival at the block's port registers, which the
-neighbouring blocks are balanced to. That arrival is agreed at 550 ps from the ``clk`` pin at the
-slow corner and 478 ps at the fast corner. The fast figure is the one the first routed tree gave
-(top run 13, flat clock report at FF, mean of the port registers 478.1 ps). The clock report holds
-every port register within 30 ps of these figures.
+The stream ports (``jac_*``, ``p_*`` and ``sp_*``) are timed against the neighbouring blocks'
+clock, and the specification's input and output delays count from its edge. The specification's
+clock targets balance the PCG engine and the linearization block to 600 ps of insertion delay,
+which we take as their arrival from the ``clk`` pin at the slow corner. At the fast corner we take
+420 ps, as derived in the plan, section Port timing.
+
+The clock report holds every port register within 30 ps of the neighbours' arrival and never over
+the 600 ps insertion limit:
+
+======  ==================  ====================
+corner  neighbours' clock   port registers
+======  ==================  ====================
+SS      600 ps              570 to 600 ps
+FF      420 ps              390 to 450 ps
+======  ==================  ====================
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Each reaches only its own synchronizer
 in the top, and every flop of the block is reset synchronously from there. Both clocks must run
-while either reset is asserted.
+while either reset is asserted. Outside reset ``ring_clk`` may stop. A product does not wait for
+it, and the ring copies catch up within 12 ``ring_clk`` cycles once it runs again.
 
 ==============  ===========================  ===============================================
 reset           minimum asserted length      effect
 ==============  ===========================  ===============================================
 ``rst_n``       64 cycles of ``clk``         the core domain returns to INIT, every stream
-                                             ready falls within 4 cycles of the pin, the
-                                             loaded window and every error flag are lost,
-                                             the S*p stream drops ``sp_tvalid`` even with
-                                             ``sp_tready`` low
+                                             ready and ``sp_tvalid`` fall within 4 cycles of
+                                             the pin (``sp_tvalid`` even with ``sp_tready``
+                                             low), and the loaded window and every error
+                                             flag are lost
 ``ring_rst_n``  8 cycles of ``ring_clk``     the ring nodes and the ring copies of status
-                                             clear, the frame in flight is lost, and the core
-                                             carries on unaffected
+                                             clear, and the frame in flight is lost. The
+                                             copies show the core's values again within 12
+                                             ``ring_clk`` cycles of the end of the ignore
+                                             time. The core carries on unaffected.
 ==============  ===========================  ===============================================
 
 No port accepts a transfer while the logic behind it is in reset. After ``rst_n`` rises, each
 slice clears its 64 accumulator entries and only then reports ready, so ``jac_tready`` rises
-about 80 cycles after the pin, and a beat offered earlier waits. After ``ring_rst_n`` rises, the
-ring ignores bytes for 4 ``ring_clk`` cycles, and a frame that starts in that time is dropped
-without reaching ``ring_out``.
+within 80 cycles after ``rst_n`` rises, and a beat offered earlier waits.
 
-Each reset alone leaves the other domain's logic running. A core reset during a ring transfer
-leaves the ring copies of status at their last value until the core sends new ones. A ring reset
-during a ``CLEAR`` write may lose the clear. The handshakes between the domains return to idle by
-the end of either reset, because each minimum length covers the other side's synchronizer and
-acknowledge.
+The first four rising edges of ``ring_clk`` after ``ring_rst_n`` rises are the ring's ignore time.
+A frame whose header comes at one of them is dropped whole, with the bytes that follow it up to
+the next cycle with ``ring_in_valid`` low, and none of it reaches ``ring_out``. A frame whose
+header comes at the fifth edge may pass or be dropped, and one from the sixth edge on passes.
+
+Each reset alone leaves the other domain's logic running. A core reset during a ring transfer leaves
+the ring copies of status at their last value until the core sends new ones. After a core reset the
+copies read the reset values within 12 ``ring_clk`` cycles of the end of INIT. A ring reset during a
+``CLEAR`` write may lose the clear. The handshakes between the domains return to idle by the end of
+either reset, because each minimum length covers the other side's synchronizer and acknowledge.
 
 Scan
 ----
@@ -334,7 +354,8 @@ flops of slices 0 to 7, chain 1 the ring-domain flops of the top, chains 2 to 9 
 the top, and chain 10 + 12*s + k (k = 0 to 11) the core flops of slice s. Each chain holds one clock
 domain, at most 1,000 flops, and never ends on the first stage of a synchronizer. Scan flops have
 only an inverting output, so a chain may invert. In functional mode ``scan_en`` is low and every
-scan output is held low, since each port is gated with ``scan_en`` beside its pad buffer.
+scan output is held low, since each port is gated with ``scan_en`` beside its pad buffer. After
+scan shift both resets are asserted, each for its minimum length, before functional use.
 
 Slice ports
 -----------

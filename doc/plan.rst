@@ -346,10 +346,12 @@ scan flop's clock to output (about 110 ps at SS), a buffer (45 ps), up to 100 um
 50 ps), setup (up to 55 ps at an SRAM) and 35 ps of uncertainty, about 250 to 300 ps. We leave 40%
 of the period (427 ps) inside and give 60% (640 ps) to the top, which covers a fill station's
 clock to output, one buffered hop of at most 350 um (160 to 250 ps) and the 20 ps of skew between
-slice clock pins. Ring ports get half the ring period. Scan ports get 60% of their own clock's
-period, and ``scan_en`` is static through a shift. One budget file holds these shares, and both
-levels read it. At the top's scan ports the tester takes 30% of the shift cycle, which leaves 10%
-(1 ns) for the repeaters between a port and its slice, up to 1,200 um along the strip and a margin.
+slice clock pins. Ring ports get half the ring period. Scan ports also leave 60% of their own
+clock's period to the top and keep 40% inside, and ``scan_en`` is static through a shift. One
+budget file holds these shares, each as the part of the port clock's period left to the top, and
+both levels read it. At the top's scan ports the tester takes 30% of the shift cycle, which leaves
+30% (3 ns) for the repeaters between a port and its slice, up to 1,200 um along the strip and a
+margin.
 
 Clocking
 --------
@@ -377,7 +379,10 @@ lists them apart. No clock edit after the tree goes without a new skew report.
 Top flops in the strip and margins get branches balanced to the slices' insertion. A station next to
 its slice takes that slice's leaf, so the common clock path is long. A station halfway along a far
 lane shares only the trunk with its slice, and its hold rests on the hop of about 300 um, which flat
-timing with OCV must show. ``ring_clk`` has a trunk of its own beside the one of ``clk``, of the same
+timing with OCV must show. On the routed top the ECO brings the slices' clock pins to 275 ps at SS,
+the top's register branches to 560 ps and the branches of the stream port registers to 585 ps, so
+that every slice instance's sinks and the top's registers stay within 100 ps of each other and the
+port registers fall inside the window of the section below. ``ring_clk`` has a trunk of its own beside the one of ``clk``, of the same
 shape, to the slices' ``ring_clk`` pins, and a tap for the top's ring registers, held to the same
 insertion and skew limits. A clock gate with more than 600 registers is copied, one copy for each
 band of the strip, so that no tree below a gate spans the strip's whole height.
@@ -385,12 +390,30 @@ band of the strip, so that no tree below a gate spans the strip's whole height.
 Port timing
 ~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the port registers, and the PCG engine and the
-linearization block are balanced to the same arrival. That only holds if our arrival is pinned, not
-merely capped. The port registers' mean arrival at each corner is therefore a figure agreed with the
-neighbours: 550 ps at the slow corner, and at the fast corner the value that the first built tree
-gives, written into the integration notes. The clock report holds every port register within 30 ps
-of that figure, and the port budgets are then timed against an outside clock at the agreed latency.
+The stream ports (``jac_*``, ``p_*`` and ``sp_*``) are timed against the neighbours' clock. The
+specification's clock targets balance the PCG engine and the linearization block to 600 ps of
+insertion delay, and we take that as their arrival at SS. At FF we take 420 ps. The neighbours'
+trees are built in the same kit to the same insertion, so we take them to shrink between corners as
+our own tree does. On top run 26 the port registers' mean arrival was 388.5 ps at FF against 555.5
+ps at SS, a ratio of 0.70, and 600 x 0.70 = 420 ps.
+
+Each stream delay is offset by d, the neighbours' arrival minus our own mean clock arrival at that
+corner, which is where the port budgets count from:
+
+=========  ====================  =================
+port       maximum delay         minimum delay
+=========  ====================  =================
+input      budget + max(d, 0)    min(d, 0)
+output     budget + max(-d, 0)   min(-d, 0)
+=========  ====================  =================
+
+An input's maximum delay grows where the neighbour launches later, and an output's minimum delay
+goes negative where the neighbour captures later, because the output must hold past the
+neighbour's later edge. A maximum delay never falls below its budget and a minimum delay never
+rises above 0, so the offsets can only make a check harder. Setup is closed at SS, and hold at SS
+and FF, in both modes. The typical corner, which the specification does not close, is timed from
+our own mean arrival. The clock report holds every port register within 30 ps of the neighbours'
+arrival and under the insertion limit, as the interface note gives in section Clock arrival.
 
 Power
 -----

@@ -298,11 +298,16 @@ build-top: build-slice-views
 # (flow/scripts/top_grid_centre.tcl), which the first round lays.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
 TOP_ECO_THREADS = 8
-TOP_ECO1_SETTINGS =
-TOP_ECO2_SETTINGS = ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15
-TOP_ECO3_SETTINGS = ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_HOLD_RECOVER_PS=40 ECO_LONG_NET_SLEW_PS=280 \
+# The branches that hold stream port registers are balanced to 585 ps at SS,
+# inside the clock report's 570 to 600 ps, the others to 560 ps, and the slices'
+# clock pins to 275 ps, so that their sinks (241 to 308 ps after the pin) and
+# the top's registers stay within 100 ps in every slice instance.
+TOP_ECO_ARRIVALS = ECO_BRANCH_ARRIVAL_PS=560 ECO_PORT_ARRIVAL_PS=585 ECO_SLICE_PIN_PS=275
+TOP_ECO1_SETTINGS = $(TOP_ECO_ARRIVALS)
+TOP_ECO2_SETTINGS = $(TOP_ECO_ARRIVALS) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15
+TOP_ECO3_SETTINGS = $(TOP_ECO_ARRIVALS) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=15 ECO_HOLD_RECOVER_PS=40 ECO_LONG_NET_SLEW_PS=280 \
   ECO_LONG_NET_UPSIZE=1 ECO_HOP_MIN_UM=150 ECO_HOP_TOP=1 ECO_BRANCH_LATEST_PS=15 ECO_STATION_HOLD_EXTRA_PS=8
-TOP_ECO_SETTINGS = ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=0 ECO_SLICE_PIN_PS=0 ECO_SLICE_RING_PIN_PS=0 \
+TOP_ECO_SETTINGS = $(TOP_ECO_ARRIVALS) ECO_HOLD_MARGIN_PS=10 ECO_SETUP_MARGIN_PS=0 ECO_SLICE_PIN_PS=0 ECO_SLICE_RING_PIN_PS=0 \
   ECO_BRANCH_BALANCE=0
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco2
 # The third and fourth rounds' variants; other names keep a trial of a round apart.

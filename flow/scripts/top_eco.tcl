@@ -11,7 +11,8 @@
 # flow/scripts/top_eco_route.tcl), ECO_REPORT_DIR; optional ECO_SETUP_MARGIN_PS (default 25),
 # ECO_HOLD_MARGIN_PS (default 20), ECO_SLEW_MARGIN (percent, default 15),
 # ECO_LEAF_SLEW_PS (default 55), ECO_REROUTE (changed or all, default changed),
-# ECO_PORT_ARRIVAL_PS (default 550), ECO_SLICE_PIN_PS (default 265),
+# ECO_BRANCH_ARRIVAL_PS (default 550), ECO_PORT_ARRIVAL_PS (default: the same),
+# ECO_SLICE_PIN_PS (default 265),
 # ECO_SLICE_RING_PIN_PS (default 360), ECO_HOLD_RECOVER_PS (default 0: no hold
 # buffer is taken out), ECO_HOLD_RECOVER_FLOOR_PS (default 25),
 # ECO_HOLD_RECOVER_SPAN_UM (default 10), ECO_LONG_NET_SLEW_PS (default 320),
@@ -233,9 +234,10 @@ for {set round 0} {$round < 3} {incr round} {
 # to 215.5 ps at SS, against 273.2 to 278.8 estimated, while the chains' delay
 # cells kept their delay: the top's registers came at 454 to 581 ps, and the
 # branches with the longest chains were the latest. Each branch is brought to
-# the arrival agreed with the neighbouring blocks for the port registers (the
-# interface specification, Clock arrival: 550 ps at SS, late, from the clk pin;
-# ECO_PORT_ARRIVAL_PS), in the routed extraction: delay cells are taken out of
+# ECO_BRANCH_ARRIVAL_PS (late, at SS, from the clk pin), and a branch that holds
+# registers of the stream ports to ECO_PORT_ARRIVAL_PS, since the clock report
+# holds those within 30 ps of the neighbours' clock (the interface
+# specification, Clock arrival), in the routed extraction: delay cells are taken out of
 # a late branch's chain, and buffers of about 22 ps added ahead of an early
 # branch. The fill pads keep their lead of 40 ps. The slices' clock pins are
 # brought to ECO_SLICE_PIN_PS (265 ps late at SS) by buffers behind the
@@ -327,7 +329,8 @@ proc branch_report {stage groups target} {
     $stage [dict size $groups] [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$target * 1e12}]]
 }
 
-set target [expr {[env_or ECO_PORT_ARRIVAL_PS 550.0] * 1e-12}]
+set target [expr {[env_or ECO_BRANCH_ARRIVAL_PS 550.0] * 1e-12}]
+set port_target [expr {[env_or ECO_PORT_ARRIVAL_PS [expr {$target * 1e12}]] * 1e-12}]
 set pin_target [expr {[env_or ECO_SLICE_PIN_PS 265.0] * 1e-12}]
 set pin_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set fine_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -448,6 +451,38 @@ puts "top_eco: slices' ring clock pins before at $ring_report ps, after at\
   [lmap pin [get_pins u_slice*/ring_clk] { format %.1f [expr {[ring_late_arrival $pin] * 1e12}] }] ps (late, SS)"
 
 branch_report "branches before" [measured_groups] $target
+
+# PORT REGISTER BRANCHES
+# Registers that a stream input reaches, or that reach a stream output, through
+# logic alone, as the clock report finds them.
+set port_cells {}
+set stream_inputs [get_ports {jac_tdata* jac_tvalid jac_tlast p_tdata* p_tvalid p_tlast sp_tready}]
+set stream_outputs [get_ports {jac_tready p_tready sp_tdata* sp_tvalid sp_tlast}]
+foreach path [find_timing_paths -path_delay max -from $stream_inputs -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  if {[sta::object_type $pin] eq "Pin" && ![$pin is_top_level_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach path [find_timing_paths -path_delay max -to $stream_outputs -group_path_count 100000 \
+                -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+  set pin [get_property $path startpoint]
+  if {[sta::object_type $pin] eq "Pin" && ![$pin is_top_level_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set port_branches {}
+foreach name [dict keys $port_cells] {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock==1"] {
+    set input [branch_input [[sta::sta_to_db_pin $pin] getNet]]
+    if {$input ne "none"} {
+      dict set port_branches $input 1
+    }
+  }
+}
+puts [format "top_eco: %d stream port registers in %d branches, wanted at %.1f ps, the others at %.1f ps" \
+  [dict size $port_cells] [dict size $port_branches] [expr {$port_target * 1e12}] [expr {$target * 1e12}]]
 set removed 0
 # A branch within 12 ps of its arrival can still hold the latest register of
 # the top: on run 25 the south margin's branch (fill stations south 0 and 1,
@@ -482,7 +517,10 @@ for {set pass 0} {$balance && $pass < 4} {incr pass} {
   set groups [measured_groups]
   dict for {input times} $groups {
     set inst [$input getInst]
-    set wanted [expr {[string match clock_pad? [$inst getName]] ? $target - 40e-12 : $target}]
+    set wanted [expr {[dict exists $port_branches $input] ? $port_target : $target}]
+    if {[string match clock_pad? [$inst getName]]} {
+      set wanted [expr {$target - 40e-12}]
+    }
     set late [expr {[mean_of $times] - $wanted}]
     if {[dict exists $trimmed $input]} continue
     set trim [expr {$latest_bound > 0 && abs($late) <= 12e-12

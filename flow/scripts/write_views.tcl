@@ -6,8 +6,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[llength $::env(CORNERS)] != 1} {
   error "write_views: one corner a session, got $::env(CORNERS)"
 }
-set corner $::env(CORNERS)
-set design $::env(DESIGN_NAME)
+set view_corner $::env(CORNERS)
+set view_design $::env(DESIGN_NAME)
 
 # PARASITICS
 proc read_view_parasitics {} {
@@ -24,11 +24,12 @@ read_view_parasitics
 # with one corner loaded and no driving cell on the inputs. The top's SDC
 # measures the clock arrival as it is read, so the parasitics come first, and
 # they are read again after it because loads set later are timed only then.
-set ::env([dict get {spu_slice SLICE_VIEWS spu_top TOP_VIEWS} $design]) 1
-set mode ""
+set ::env([dict get {spu_slice SLICE_VIEWS spu_top TOP_VIEWS} $view_design]) 1
+# The SDC sets names of its own (mode, corner and others), so these differ.
+set view_mode ""
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
-  set mode $::env(VIEW_MODE)
-  set ::env(SIGNOFF_MODE) $mode
+  set view_mode $::env(VIEW_MODE)
+  set ::env(SIGNOFF_MODE) $view_mode
 }
 set ::clock_tree_built 1
 source $::env(SPU_SDC)
@@ -40,14 +41,15 @@ read_view_parasitics
 # The slice's views come from its implementation mode, the top's Liberty from
 # its functional mode, and the top's SDC from each mode in turn.
 file mkdir $::env(VIEW_DIR)
-if {$mode eq "" || $mode eq "func"} {
-  write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
-  if {$corner eq "WC"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
-    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEW_DIR)/$design.v
+if {$view_mode eq "" || $view_mode eq "func"} {
+  write_timing_model -library_name ${view_design}_$view_corner -cell_name $view_design \
+    $::env(VIEW_DIR)/${view_design}_$view_corner.lib
+  if {$view_corner eq "WC"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$view_design.lef
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEW_DIR)/$view_design.v
   }
 }
-if {$mode ne ""} {
-  write_sdc -no_timestamp $::env(VIEW_DIR)/${design}_${mode}_$corner.sdc
+if {$view_mode ne ""} {
+  write_sdc -no_timestamp $::env(VIEW_DIR)/${view_design}_${view_mode}_$view_corner.sdc
 }
-puts "write_views: $design $mode $corner written to $::env(VIEW_DIR)"
+puts "write_views: $view_design $view_mode $view_corner written to $::env(VIEW_DIR)"
