@@ -176,7 +176,7 @@ build-slice:
 # Each round is a stage of its own, so that an interrupted build keeps the
 # first round.
 SLICE_ECO1_RESULTS = $(SLICE_WORK)/results/asap7/spu_slice/eco1
-SLICE_ECO_THREADS = 7
+SLICE_ECO_THREADS = 12
 SLICE_ECO1_SETTINGS =
 SLICE_ECO_SETTINGS = ECO_HOLD_MARGIN_PS=6 ECO_LEAF_SLEW_PS=60
 # A detailed route that stops on DRT-1231 is carried on in sessions of its own,
@@ -297,7 +297,7 @@ build-top: build-slice-views
 # checks read). Each round's route ends with the top grid's M9 centre straps
 # (flow/scripts/top_grid_centre.tcl), which the first round lays.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
-TOP_ECO_THREADS = 8
+TOP_ECO_THREADS = 14
 # The branches that hold stream port registers are balanced to 585 ps at SS,
 # inside the clock report's 570 to 600 ps, the others to 560 ps, and the slices'
 # clock pins to 275 ps, so that their sinks (241 to 308 ps after the pin) and

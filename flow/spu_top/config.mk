@@ -3,7 +3,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 export DESIGN_NAME = spu_top
 export DESIGN_NICKNAME = spu_top
 export PLATFORM = asap7
-export NUM_CORES = 8
+export NUM_CORES = 14
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # SLICE VIEWS
