@@ -17,12 +17,15 @@ review findings and the test or run that covers each.
 ## Targets and results
 
 Figures name the run or commit that produced them. The slice signs off (SIGNOFF PASS on the rebuild
-in `runs/slice_rebuild.rst`); the top does not yet.
+in `runs/slice_rebuild.rst`); the top does not yet. The layout figures come from the slice rebuild
+and top run 26, both laid out before the stream ports were timed against the neighbours' clock
+(commit 96674e5) and before the ECO's present arrival targets; no layout of the present
+constraints and flow has been signed off yet (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
-| cycles per observation x multipliers | at most 40.5 | 19.78 x 2 = 39.56 | bench `workload`, same run |
+| cycles per observation x multipliers | at most 40.5 | 20.04 x 2 = 40.08 (one full window of 477 points of 2 to 8, from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations); earlier figure 19.78 x 2 from the difference of a full and a half window | bench `workload` (commit d76921e), `signoff run --only bench` |
 | slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,377 at 2 (46,258 before the RTL's last change; 53,254 at 3) | sign-off size, slice rebuild; `runs/slice_sizing.rst` |
 | slice setup, SS / TT / FF | 0 | +34.5 / +130.0 / +177.7 ps | sign-off slack, slice rebuild after its two ECO rounds (`runs/slice_rebuild.rst`, `build/signoff/spu_slice`) |
 | slice hold, SS / TT / FF | 0 | +21.8 / +11.0 / +3.0 ps | sign-off slack, same run |
@@ -39,7 +42,7 @@ in `runs/slice_rebuild.rst`); the top does not yet.
 | top routing, DRC, LVS | clean | run 26: 0 router violations after the fourth ECO round (the third and fourth rounds' routes each went on in a session of their own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,348 markers on 58 SRAM instances; all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in) | sign-off (`build/signoff/spu_top`, clean clone), run 26 (`runs/top_run26.rst`) |
 | top setup / hold | 0 | run 26: sign-off setup passes at SS, TT and FF in both modes (+19.0 ps at SS); hold misses at FF by 3.9 ps on two paths from reduction stations 1 and 5 into the reduction tree (open; SS +1.9, TT +2.4 ps); slew misses at one pin, `u_fill_station_south0/out_data[95]$_DFF_P_/D`, 347.7 ps at SS (open); capacitance and clock-pin slew pass. The third round alone missed hold by 13.0 ps at SS. Run 25 passed slack and slew (setup +16.5, hold +8.3 ps at FF). Sign-off times the slices by their Liberty view | sign-off, run 26 (`build/signoff/spu_top`, `runs/top_run26.rst`); run 25 in `runs/top_run24.rst` |
 | top IR drop | 2% | run 26: VSS 1.83% (12.8 mV): met, with the M9 centre straps (runs 23 to 25 the same; runs 20 and 21: VSS 2.08%); run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 26 (`runs/top_run26.rst`), runs 25, 23, 21, 20 and 14 |
-| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 26 at SS: top flops 493.2 to 568.6 ps; skew of a slice instance with the top's registers 78.5 to 100.8 ps, over 100 ps for slices 3 and 7 (100.8, 100.3: open; the third round met at 89.7 ps with the top's registers at most 560.1 ps); ring_clk skew 15.6 to 55.0 ps; port registers mean 555.5 ps, none outside 550 +/- 30 ps. At FF: top skew 120.3 ps (open); port registers mean 388.5 ps, all outside 478 +/- 30 ps (open) | `checks/clock_report.tcl`, flat on run 26 (`build/checks/clock` on the clean clone); run 25 in `runs/top_run24.rst` |
+| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 26 at SS: top flops 493.2 to 568.6 ps; skew of a slice instance with the top's registers 78.5 to 100.8 ps, over 100 ps for slices 3 and 7 (100.8, 100.3: open; the third round met at 89.7 ps with the top's registers at most 560.1 ps); ring_clk skew 15.6 to 55.0 ps; port registers mean 555.5 ps, none outside the 550 +/- 30 ps then checked. At FF: top skew 120.3 ps (open); port registers mean 388.5 ps, all outside the 478 +/- 30 ps then checked (open). Against the present windows around the neighbours' clock (570 to 600 ps at SS, 390 to 450 ps at FF) both means lie outside (open) | `checks/clock_report.tcl`, flat on run 26 (`build/checks/clock` on the clean clone); run 25 in `runs/top_run24.rst` |
 | flat timing, both modes, SS and FF | 0 | run 26: func SS setup +19.0 ps (run 25: -9.3 ps), hold +1.9 ps; FF hold -3.9 ps in func (open: reduction stations 1 and 5 into the reduction tree), +4.9 ps in shift; every slice port group within its budget; slew inside the slices over the libraries' limits at 4 pins at SS and at FF, worst 462.8 ps behind slice 3's `scan_en` (open; run 25: 469 pins, 1,514.9 ps) | `checks/flat_timing.tcl` on run 26 |
 | hold buffers, SLVT, utilization (top) | under 10%, at most 28% | run 26: 9.60% (798.8 um2 of hold buffers), 18.90%, 82.49%: met (run 25: 9.65%) | `checks/cell_shares.tcl`, run 26 after its fourth ECO round |
 
@@ -53,13 +56,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test, checks that the committed cases are what the generator writes, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the slice through global
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the bench's workload
+and rate runs at MULTIPLIERS = 2 and 4 (`make function-rates`), takes the slice through global
 placement with the floorplan and scan check, and runs `signoff run --early` on the placed slice and
 on the top's netlist. Other targets: `make cases` regenerates `tests/cases/`, and
 `make -f flow/flow.mk` holds the flow steps of both levels. `make signoff` rebuilds both levels
 to GDS, redoing a stage only when the content of its inputs has changed (`flow/scripts/stage.py`
 keeps a digest a stage), then runs `signoff run` whole on each level and the own checks in
-`checks/`, and fails if any of them fails. Only SIGNOFF PASS is signed off.
+`checks/`, and fails if any of them fails. Only SIGNOFF PASS is signed off. `make handoff` writes
+the top's Liberty for each corner, LEF, netlist and func and shift SDC from its final database and
+gathers them with the slice's views and both levels' GDS and SPEF in `build/handoff/`.
 
 Where the sign-off command cannot serve the design, the item stays open with a `tool:` row in
 `signoff/pending`, and an own check stands in. One such item is open: at the top, drc reads the
@@ -132,11 +138,16 @@ followed, each with its report:
   changes no branch, left the top's registers 8.5 ps later at the port registers' mean (555.5 ps)
   and the top's ring registers 31 ps later (480.6 ps against 449.5). Which of its edits or
   rerouted nets moved them was not read. At FF it fails as before: the top's registers spread
-  over 120.3 ps and the port registers sit at 388.5 ps against the agreed 478 ps. The ECO
-  balances the branches at SS; at FF the branches whose delay is mostly cells (the fill pads, in
-  LVT delay cells) keep less of it than those fed by long trunk wires. The agreed fast-corner
-  figure came from the first routed tree (run 13) and is not reachable by this tree with 550 ps
-  at SS.
+  over 120.3 ps, and the port registers' mean, 388.5 ps, was outside the 478 +/- 30 ps then
+  checked. The ECO balances the branches at SS; at FF the branches whose delay is mostly cells
+  (the fill pads, in LVT delay cells) keep less of it than those fed by long trunk wires.
+- The stream ports are now timed against the neighbours' clock (600 ps at SS, 420 ps at FF; the
+  interface note, Clock arrival, and the plan, Port timing), and the clock report holds the port
+  registers to 570 to 600 ps at SS and 390 to 450 ps at FF. Run 26's port registers (555.5 and
+  388.5 ps) lie outside both windows. The ECO now balances the port registers' branches to 585 ps
+  and the others to 560 ps, with the slices' clock pins at 275 ps; no layout has been made with
+  these targets yet. The own checks' misses on run 26 are in `signoff/pending` under keys of
+  their own (`checks-clock/...`, `checks-flat/...`).
 - Flat timing on run 26 meets setup and, at SS, hold (+1.9 ps); at FF it misses hold by 3.9 ps
   (the same two reduction-station paths as sign-off) and fails on slew (above). Every slice port
   budget is met. In shift, hold is +13.3 ps at SS and +4.9 ps at FF.
