@@ -137,6 +137,9 @@ RTL_FILES = rtl/*.sv
 # What every stage of a level reads besides its own scripts.
 SLICE_SETTINGS = flow/spu_slice/config.mk constraints/spu_slice.sdc constraints/slice_budget.tcl
 TOP_SETTINGS = flow/spu_top/config.mk constraints/spu_top.sdc
+# The slice's placement scripts: the ECO's scripts are read only after routing.
+SLICE_ECO_SCRIPTS = flow/scripts/slice_eco.tcl flow/scripts/slice_eco_route.tcl flow/scripts/slice_vt_swap.tcl
+SLICE_PLACE_SCRIPTS = $(filter-out $(SLICE_ECO_SCRIPTS),$(wildcard flow/scripts/slice_*.tcl))
 # The top's placement scripts: the ECO's script is read only after routing.
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_grid_centre.tcl
 TOP_PLACE_SCRIPTS = $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/scripts/top_*.tcl))
@@ -145,7 +148,7 @@ TOP_PLACE_SCRIPTS = $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/scripts/top_
 
 build-slice:
 	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) $(SLICE_SETTINGS) --outputs $(SLICE_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-synth-fresh
-	$(STAGE) --stamp $(STAMPS)/slice_place --inputs $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SETTINGS) flow/scripts/slice_*.py flow/scripts/slice_*.tcl \
+	$(STAGE) --stamp $(STAMPS)/slice_place --inputs $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SETTINGS) flow/scripts/slice_*.py $(SLICE_PLACE_SCRIPTS) \
 	  flow/scripts/scan_*.tcl flow/scripts/pdn_slice.tcl flow/scripts/check_supply.tcl flow/scripts/global_place_checks.tcl \
 	  flow/scripts/check_constraints.tcl \
 	  --outputs $(SLICE_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-place-fresh
