@@ -223,11 +223,22 @@ Throughput and latency
 
 Each slice retires one observation in about ``36 / MULTIPLIERS`` cycles, plus ``9 /
 MULTIPLIERS`` cycles a point, while consecutive observations of the slice use different
-cameras. With ``MULTIPLIERS`` = 3 and points of 4 observations this is 12.75 cycles an
-observation. Cycles times multipliers may not exceed 40.5 on the sustained workload. The product
-time of a vector is set by the busiest slice. Observations of one camera that lie closer than
-the accumulator turnaround stall the slice (see the slice's accumulators below), and no other
-stall depends on the data.
+cameras. The time is counted from the ``p_tlast`` transfer to the first ``sp_tvalid``, against the
+busiest slice's observations and points, and "about" means within 15%. With ``MULTIPLIERS`` = 3
+and points of 4 observations this is 12.75 cycles an observation. The product time of a vector is
+set by the busiest slice. Observations of one camera that lie closer than the accumulator
+turnaround stall the slice (see the slice's accumulators below), and no other stall depends on
+the data.
+
+The rate holds for points of up to 32 observations. A larger point is bounded by its own chain
+instead: the order of the sums keeps pass one at 6 cycles an observation or more, and the point's
+u waits for the whole of pass one. One point of 256 observations alone in a slice takes 3,680
+cycles with four multipliers (1.6 times the rate) and 4,949 with two (1.07 times).
+
+Cycles times multipliers may not exceed 40.5 on the sustained workload. The sustained workload is
+a full window of 64 cameras in points of 2 to 8 observations (mean about 4), with consecutive
+observations of a slice on different cameras. Its figure is the time from the ``p_tlast``
+transfer to the first ``sp_tvalid``, divided by the busiest slice's observations.
 
 From the cycle in which a slice presents the first accumulator read address to the first
 ``sp_tvalid`` takes at most 20 cycles of ``clk``.

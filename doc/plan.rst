@@ -104,8 +104,20 @@ observation and three a point:
 - pair 1: q row 1, t3 to t5, u row 1
 - pair 2: the three w steps, both r rows, u row 2
 
-Two and four pairs use other fixed shares of the same chains. They give the same words at about
-20 and 12 cycles an observation.
+Two pairs use another fixed share of the same chains. No fixed share of whole chains brings the
+busiest of four pairs below ten products an observation, so with four pairs the shares change
+with the work:
+
+- pairs 0 and 1: the q rows and part of the t chains
+- pairs 2 and 3: the three w steps, both r rows and the other t chains
+- the t chains change hands between the two groups on alternate observations
+- u row i of the k-th point of the slice runs on pair (i + k) mod 4
+
+Every pair then carries nine products an observation and 2.25 a point on average. Four pairs hold
+eight point slots, eight staging entries for the w and t chains and four for the q and r chains
+and the accumulator updates, so that points of one or two observations overlap their own
+dependent chains. Every setting gives the same words, at
+about 20 cycles an observation with two pairs and about 10 with four.
 
 Every pair has one in-order stream per kind. When a thread comes free, the sequencer picks the
 first stream whose next chain is ready, in the order U, W, R, then T if every T entry is taken,
@@ -211,10 +223,22 @@ Measured throughput
 ~~~~~~~~~~~~~~~~~~~
 
 The ideal is 36 / ``MULTIPLIERS`` cycles an observation plus 9 / ``MULTIPLIERS`` a point, which is
-12.75 at three pairs and 19.1 at two for points of four observations. The filling of the first
-chain and the drain of the last point cost about 0.4 cycles an observation in a full slice,
-because no other work can cover them in a single product. The sustained workload of the top-level
-testbench measures the figure at the ports, and the run records give it for the setting in use.
+12.75 at three pairs and 19.1 at two for points of four observations. About 40 cycles of a
+product lie outside the slices (7 before ``START`` and about 33 from the last update to the first
+S*p beat), and the filling of the first chains and the drain of the last point cost about 95
+cycles a pair, because no other work can cover them in a single product. The testbench measures
+the sustained workload as the interface note defines it:
+
+============  =========================  ==================
+multipliers   cycles an observation      times multipliers
+============  =========================  ==================
+2             20.04                      40.08
+4             10.11                      40.45
+============  =========================  ==================
+
+Four pairs meet the limit of 40.5 with little room. On four other random windows of the same
+kind they gave 40.39 to 40.55, so one of them missed it. Three pairs, which keep their fixed share,
+give 40.73 to 41.23 on such windows and miss it too (scratch runs, not part of the testbench).
 
 Top level
 ---------

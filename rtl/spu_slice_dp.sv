@@ -3,43 +3,43 @@ module spu_slice_dp
   import spu_pkg::*;
   import spu_slice_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst,
-  input  logic                        scan_en,
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   scan_en,
 
   // ISSUE
-  input  logic [MULTIPLIERS-1:0]      issue_valid,
-  input  logic [MULTIPLIERS-1:0][2:0] issue_kind,
-  input  logic [MULTIPLIERS-1:0][2:0] issue_chain,
-  input  logic [MULTIPLIERS-1:0][2:0] issue_round,
-  input  logic [MULTIPLIERS-1:0][1:0] issue_source,
-  input  logic [MULTIPLIERS-1:0][1:0] issue_destination,
-  input  logic [MULTIPLIERS-1:0]      issue_slot,
-  input  logic [MULTIPLIERS-1:0]      issue_zero_init,
-  input  logic [MULTIPLIERS-1:0]      issue_first,
-  input  logic [MULTIPLIERS-1:0]      issue_last,
+  input  logic [MULTIPLIERS-1:0]                 issue_valid,
+  input  logic [MULTIPLIERS-1:0][2:0]            issue_kind,
+  input  logic [MULTIPLIERS-1:0][2:0]            issue_chain,
+  input  logic [MULTIPLIERS-1:0][2:0]            issue_round,
+  input  logic [MULTIPLIERS-1:0][ENTRY_BITS-1:0] issue_source,
+  input  logic [MULTIPLIERS-1:0][ENTRY_BITS-1:0] issue_destination,
+  input  logic [MULTIPLIERS-1:0][SLOT_BITS-1:0]  issue_slot,
+  input  logic [MULTIPLIERS-1:0]                 issue_zero_init,
+  input  logic [MULTIPLIERS-1:0]                 issue_first,
+  input  logic [MULTIPLIERS-1:0]                 issue_last,
 
   // STAGING LOADS FROM THE MACROS
-  input  logic [2:0]                  qe_load,
-  input  logic [3:0]                  we_load,
-  input  logic [1:0]                  h_load,
-  input  logic [2:0]                  re_load,
-  input  logic [3:0]                  te_load,
-  input  logic [127:0]                jac0_rdata,
-  input  logic [127:0]                jac1_rdata,
-  input  logic [127:0]                jac2_rdata,
-  input  logic [127:0]                jac3_rdata,
-  input  logic [63:0]                 jac4_rdata,
-  input  logic [191:0]                p_rdata,
-  input  logic [191:0]                h_rdata,
-  input  logic [63:0]                 q_rdata,
+  input  logic [TURN_ENTRIES-1:0]                qe_load,
+  input  logic [OBSERVATION_ENTRIES-1:0]         we_load,
+  input  logic [POINT_SLOTS-1:0]                 h_load,
+  input  logic [TURN_ENTRIES-1:0]                re_load,
+  input  logic [OBSERVATION_ENTRIES-1:0]         te_load,
+  input  logic [127:0]                           jac0_rdata,
+  input  logic [127:0]                           jac1_rdata,
+  input  logic [127:0]                           jac2_rdata,
+  input  logic [127:0]                           jac3_rdata,
+  input  logic [63:0]                            jac4_rdata,
+  input  logic [191:0]                           p_rdata,
+  input  logic [191:0]                           h_rdata,
+  input  logic [63:0]                            q_rdata,
 
   // RESULTS OUT
-  input  logic [1:0]                  q_write_entry,
-  output logic [63:0]                 q_wdata,
-  input  logic [1:0]                  update_entry,
-  input  logic [1:0]                  update_bank,
-  output logic [63:0]                 update_terms
+  input  logic [ENTRY_BITS-1:0]                  q_write_entry,
+  output logic [63:0]                            q_wdata,
+  input  logic [1:0]                             update_entry,
+  input  logic [1:0]                             update_bank,
+  output logic [63:0]                            update_terms
 );
 
   localparam int PAIRS = MULTIPLIERS;
@@ -56,21 +56,21 @@ module spu_slice_dp
   assign h_word = h_rdata;
 
   // STAGING REGISTERS
-  logic [11:0][31:0] qe_jc [3];
-  logic [5:0][31:0]  qe_p [3];
-  logic [5:0][31:0]  we_jp [4];
-  logic [1:0][31:0]  we_q [4];
-  logic [5:0][31:0]  h_value [2];
-  logic [2:0][31:0]  w_value [2];
-  logic [2:0][31:0]  u_value [2];
-  logic [5:0][31:0]  re_jp [3];
-  logic [1:0][31:0]  re_q [3];
-  logic [11:0][31:0] te_jc [4];
-  logic [1:0][31:0]  te_r [4];
-  logic [5:0][31:0]  ae_t [3];
+  logic [11:0][31:0] qe_jc [TURN_ENTRIES];
+  logic [5:0][31:0]  qe_p [TURN_ENTRIES];
+  logic [5:0][31:0]  we_jp [OBSERVATION_ENTRIES];
+  logic [1:0][31:0]  we_q [OBSERVATION_ENTRIES];
+  logic [5:0][31:0]  h_value [POINT_SLOTS];
+  logic [2:0][31:0]  w_value [POINT_SLOTS];
+  logic [2:0][31:0]  u_value [POINT_SLOTS];
+  logic [5:0][31:0]  re_jp [TURN_ENTRIES];
+  logic [1:0][31:0]  re_q [TURN_ENTRIES];
+  logic [11:0][31:0] te_jc [OBSERVATION_ENTRIES];
+  logic [1:0][31:0]  te_r [OBSERVATION_ENTRIES];
+  logic [5:0][31:0]  ae_t [TURN_ENTRIES];
 
   // Loaded groups take a gated clock each. A gate is open during reset, as every gate is.
-  for (genvar e = 0; e < 3; e++) begin : g_entry3
+  for (genvar e = 0; e < TURN_ENTRIES; e++) begin : g_turn_entry
     logic qe_clk;
     logic re_clk;
 
@@ -109,7 +109,7 @@ module spu_slice_dp
     assign re_q[e] = re_q_entry;
   end
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry4
+  for (genvar e = 0; e < OBSERVATION_ENTRIES; e++) begin : g_observation_entry
     logic we_clk;
     logic te_clk;
     logic [11:0][31:0] te_jc_entry;
@@ -143,7 +143,7 @@ module spu_slice_dp
     assign we_jp[e] = we_jp_entry;
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  for (genvar s = 0; s < POINT_SLOTS; s++) begin : g_slot
     logic h_clk;
 
     spu_clock_gate u_h_gate (
@@ -196,7 +196,7 @@ module spu_slice_dp
     for (int k = 0; k < KINDS; k++) begin
       for (int c = 0; c < 6; c++) begin
         for (int r = 0; r < job_length(k); r++) begin
-          if (chain_mask(pair, k)[c]) begin
+          if (pair_chains(pair, k)[c]) begin
             field_reach[k][a_field(k, c, r)] = 1'b1;
           end
         end
@@ -208,7 +208,7 @@ module spu_slice_dp
     round_reach = '0;
     for (int k = 0; k < KINDS; k++) begin
       for (int r = 0; r < job_length(k); r++) begin
-        if (chain_mask(pair, k) != 6'b0) begin
+        if (pair_chains(pair, k) != 6'b0) begin
           round_reach[k][r] = 1'b1;
         end
       end
@@ -216,12 +216,12 @@ module spu_slice_dp
   endfunction
 
   // PAIRS
-  logic [31:0] sum [PAIRS];
-  logic        wb_valid [PAIRS];
-  logic [2:0]  wb_kind [PAIRS];
-  logic [2:0]  wb_chain [PAIRS];
-  logic [1:0]  wb_destination [PAIRS];
-  logic        wb_slot [PAIRS];
+  logic [31:0]           sum [PAIRS];
+  logic                  wb_valid [PAIRS];
+  logic [2:0]            wb_kind [PAIRS];
+  logic [2:0]            wb_chain [PAIRS];
+  logic [ENTRY_BITS-1:0] wb_destination [PAIRS];
+  logic [SLOT_BITS-1:0]  wb_slot [PAIRS];
 
   for (genvar m = 0; m < PAIRS; m++) begin : g_pair
     logic [31:0] operand_a;
@@ -242,12 +242,12 @@ module spu_slice_dp
 
     always_comb begin
       for (int k = 0; k < KINDS; k++) begin
-        kind_hit[k] = (chain_mask(m, k) != 6'b0) && (issue_kind[m] == 3'(k));
+        kind_hit[k] = (pair_chains(m, k) != 6'b0) && (issue_kind[m] == 3'(k));
         field_hit[k] = '0;
         round_hit[k] = '0;
         for (int c = 0; c < 6; c++) begin
           for (int r = 0; r < 6; r++) begin
-            if (r < job_length(k) && chain_mask(m, k)[c] && issue_chain[m] == 3'(c) && issue_round[m] == 3'(r)) begin
+            if (r < job_length(k) && pair_chains(m, k)[c] && issue_chain[m] == 3'(c) && issue_round[m] == 3'(r)) begin
               field_hit[k][a_field(k, c, r)] = 1'b1;
               round_hit[k][r] = 1'b1;
             end
@@ -262,42 +262,50 @@ module spu_slice_dp
 
       // Jc, Jp and H
       for (int f = 0; f < 12; f++) begin
-        for (int e = 0; e < 4; e++) begin
-          if (e < 3 && FIELD_REACH[JOB_Q][f] && kind_hit[JOB_Q] && field_hit[JOB_Q][f] && issue_source[m] == 2'(e)) begin
+        for (int e = 0; e < TURN_ENTRIES; e++) begin
+          if (FIELD_REACH[JOB_Q][f] && kind_hit[JOB_Q] && field_hit[JOB_Q][f] && issue_source[m] == ENTRY_BITS'(e)) begin
             operand_a = operand_a | qe_jc[e][f];
           end
-          if (FIELD_REACH[JOB_T][f] && kind_hit[JOB_T] && field_hit[JOB_T][f] && issue_source[m] == 2'(e)) begin
-            operand_a = operand_a | te_jc[e][f];
-          end
-          if (f < 6 && FIELD_REACH[JOB_W][f] && kind_hit[JOB_W] && field_hit[JOB_W][f] && issue_source[m] == 2'(e)) begin
-            operand_a = operand_a | we_jp[e][f];
-          end
-          if (f < 6 && e < 3 && FIELD_REACH[JOB_R][f] && kind_hit[JOB_R] && field_hit[JOB_R][f] && issue_source[m] == 2'(e)) begin
+          if (f < 6 && FIELD_REACH[JOB_R][f] && kind_hit[JOB_R] && field_hit[JOB_R][f] && issue_source[m] == ENTRY_BITS'(e)) begin
             operand_a = operand_a | (re_jp[e][f] ^ NEGATIVE_ZERO);
           end
-          if (f < 6 && e < 2 && FIELD_REACH[JOB_U][f] && kind_hit[JOB_U] && field_hit[JOB_U][f] && issue_slot[m] == 1'(e)) begin
-            operand_a = operand_a | h_value[e][f];
+        end
+        for (int e = 0; e < OBSERVATION_ENTRIES; e++) begin
+          if (FIELD_REACH[JOB_T][f] && kind_hit[JOB_T] && field_hit[JOB_T][f] && issue_source[m] == ENTRY_BITS'(e)) begin
+            operand_a = operand_a | te_jc[e][f];
+          end
+          if (f < 6 && FIELD_REACH[JOB_W][f] && kind_hit[JOB_W] && field_hit[JOB_W][f] && issue_source[m] == ENTRY_BITS'(e)) begin
+            operand_a = operand_a | we_jp[e][f];
+          end
+        end
+        for (int s = 0; s < POINT_SLOTS; s++) begin
+          if (f < 6 && FIELD_REACH[JOB_U][f] && kind_hit[JOB_U] && field_hit[JOB_U][f] && issue_slot[m] == SLOT_BITS'(s)) begin
+            operand_a = operand_a | h_value[s][f];
           end
         end
       end
 
       // p, q, w, u and r
       for (int r = 0; r < 6; r++) begin
-        for (int e = 0; e < 4; e++) begin
-          if (e < 3 && ROUND_REACH[JOB_Q][r] && kind_hit[JOB_Q] && round_hit[JOB_Q][r] && issue_source[m] == 2'(e)) begin
+        for (int e = 0; e < TURN_ENTRIES; e++) begin
+          if (ROUND_REACH[JOB_Q][r] && kind_hit[JOB_Q] && round_hit[JOB_Q][r] && issue_source[m] == ENTRY_BITS'(e)) begin
             operand_b = operand_b | qe_p[e][r];
           end
-          if (r < 2 && ROUND_REACH[JOB_W][r] && kind_hit[JOB_W] && round_hit[JOB_W][r] && issue_source[m] == 2'(e)) begin
+        end
+        for (int e = 0; e < OBSERVATION_ENTRIES; e++) begin
+          if (r < 2 && ROUND_REACH[JOB_W][r] && kind_hit[JOB_W] && round_hit[JOB_W][r] && issue_source[m] == ENTRY_BITS'(e)) begin
             operand_b = operand_b | we_q[e][r];
           end
-          if (r < 2 && ROUND_REACH[JOB_T][r] && kind_hit[JOB_T] && round_hit[JOB_T][r] && issue_source[m] == 2'(e)) begin
+          if (r < 2 && ROUND_REACH[JOB_T][r] && kind_hit[JOB_T] && round_hit[JOB_T][r] && issue_source[m] == ENTRY_BITS'(e)) begin
             operand_b = operand_b | te_r[e][r];
           end
-          if (r < 3 && e < 2 && ROUND_REACH[JOB_U][r] && kind_hit[JOB_U] && round_hit[JOB_U][r] && issue_slot[m] == 1'(e)) begin
-            operand_b = operand_b | w_value[e][r];
+        end
+        for (int s = 0; s < POINT_SLOTS; s++) begin
+          if (r < 3 && ROUND_REACH[JOB_U][r] && kind_hit[JOB_U] && round_hit[JOB_U][r] && issue_slot[m] == SLOT_BITS'(s)) begin
+            operand_b = operand_b | w_value[s][r];
           end
-          if (r < 3 && e < 2 && ROUND_REACH[JOB_R][r] && kind_hit[JOB_R] && round_hit[JOB_R][r] && issue_slot[m] == 1'(e)) begin
-            operand_b = operand_b | u_value[e][r];
+          if (r < 3 && ROUND_REACH[JOB_R][r] && kind_hit[JOB_R] && round_hit[JOB_R][r] && issue_slot[m] == SLOT_BITS'(s)) begin
+            operand_b = operand_b | u_value[s][r];
           end
         end
       end
@@ -311,15 +319,15 @@ module spu_slice_dp
     );
 
     // DESCRIPTOR DELAY
-    logic [5:0]      stage_valid;
-    logic [5:0]      stage_first;
-    logic [5:0]      stage_last;
-    logic [5:0][2:0] stage_kind;
-    logic [5:0][2:0] stage_chain;
-    logic [5:0][1:0] stage_source;
-    logic [5:0][1:0] stage_destination;
-    logic [5:0]      stage_slot;
-    logic [5:0]      stage_zero_init;
+    logic [5:0]                 stage_valid;
+    logic [5:0]                 stage_first;
+    logic [5:0]                 stage_last;
+    logic [5:0][2:0]            stage_kind;
+    logic [5:0][2:0]            stage_chain;
+    logic [5:0][ENTRY_BITS-1:0] stage_source;
+    logic [5:0][ENTRY_BITS-1:0] stage_destination;
+    logic [5:0][SLOT_BITS-1:0]  stage_slot;
+    logic [5:0]                 stage_zero_init;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -349,14 +357,16 @@ module spu_slice_dp
       start_value = '0;
       start_hit = 1'b0;
       for (int c = 0; c < 3; c++) begin
-        for (int e = 0; e < 3; e++) begin
-          if (e < 2 && chain_mask(m, JOB_W)[c] && stage_kind[2] == JOB_W && !stage_zero_init[2]
-              && stage_chain[2] == 3'(c) && stage_slot[2] == 1'(e)) begin
-            start_value = start_value | w_value[e][c];
+        for (int s = 0; s < POINT_SLOTS; s++) begin
+          if (pair_chains(m, JOB_W)[c] && stage_kind[2] == JOB_W && !stage_zero_init[2]
+              && stage_chain[2] == 3'(c) && stage_slot[2] == SLOT_BITS'(s)) begin
+            start_value = start_value | w_value[s][c];
             start_hit = 1'b1;
           end
-          if (c < 2 && chain_mask(m, JOB_R)[c] && stage_kind[2] == JOB_R
-              && stage_chain[2] == 3'(c) && stage_source[2] == 2'(e)) begin
+        end
+        for (int e = 0; e < TURN_ENTRIES; e++) begin
+          if (c < 2 && pair_chains(m, JOB_R)[c] && stage_kind[2] == JOB_R
+              && stage_chain[2] == 3'(c) && stage_source[2] == ENTRY_BITS'(e)) begin
             start_value = start_value | re_q[e][c];
             start_hit = 1'b1;
           end
@@ -381,13 +391,14 @@ module spu_slice_dp
   end
 
   // WRITE-BACK
-  // Every chain belongs to exactly one pair, so a result float takes its owner's sum under a
-  // clock gate of its own, in place of a load multiplexer on each of its bits.
-  function automatic int chain_owner(int kind, int chain);
-    chain_owner = -1;
+  // Every result float is written by exactly one pair, so it takes that pair's sum under a
+  // clock gate of its own, in place of a load multiplexer on each of its bits. The low bits of
+  // an entry are those of its observation or point, which fixes the rotation of four pairs.
+  function automatic int result_owner(int kind, int chain, int entry);
+    result_owner = -1;
     for (int m = 0; m < PAIRS; m++) begin
-      if (chain_mask(m, kind)[chain]) begin
-        chain_owner = m;
+      if (chain_mask(m, kind, rotation(kind, 9'(entry)))[chain]) begin
+        result_owner = (result_owner < 0) ? m : -2;
       end
     end
   endfunction
@@ -396,21 +407,21 @@ module spu_slice_dp
     logic hit;
     hit = wb_valid[pair] && wb_kind[pair] == 3'(kind) && wb_chain[pair] == 3'(chain);
     if (kind == JOB_W || kind == JOB_U) begin
-      return hit && wb_slot[pair] == 1'(entry);
+      return hit && wb_slot[pair] == SLOT_BITS'(entry);
     end
-    return hit && wb_destination[pair] == 2'(entry);
+    return hit && wb_destination[pair] == ENTRY_BITS'(entry);
   endfunction
 
   for (genvar k = 0; k < KINDS; k++) begin : g_result_kind
-    localparam int ENTRIES = (k == JOB_W || k == JOB_U) ? 2 : (k == JOB_T ? 3 : 4);
+    localparam int ENTRIES = (k == JOB_W || k == JOB_U) ? POINT_SLOTS : (k == JOB_T ? TURN_ENTRIES : OBSERVATION_ENTRIES);
     localparam int CHAINS = (k == JOB_T) ? 6 : ((k == JOB_Q || k == JOB_R) ? 2 : 3);
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       for (genvar c = 0; c < CHAINS; c++) begin : g_chain
-        localparam int OWNER = chain_owner(k, c);
+        localparam int OWNER = result_owner(k, c, e);
 
         if (OWNER < 0) begin : g_unowned
-          $error("chain %0d of kind %0d has no pair", c, k);
+          $error("chain %0d of kind %0d has no single pair at entry %0d", c, k, e);
         end
 
         logic result_clk;
@@ -444,7 +455,7 @@ module spu_slice_dp
   // t entry and bank decode
   always_comb begin
     update_terms = '0;
-    for (int e = 0; e < 3; e++) begin
+    for (int e = 0; e < TURN_ENTRIES; e++) begin
       for (int b = 0; b < 3; b++) begin
         if (update_entry == 2'(e) && update_bank == 2'(b)) begin
           update_terms = update_terms | {ae_t[e][2 * b + 1], ae_t[e][2 * b]};

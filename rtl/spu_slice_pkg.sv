@@ -21,9 +21,23 @@ package spu_slice_pkg;
     endcase
   endfunction
 
-  // Chains of each kind that a pair runs. With three pairs every pair carries exactly twelve
-  // products an observation and three a point.
-  function automatic logic [5:0] chain_mask(int pair, int kind);
+  // STAGING SIZES
+  localparam int POINT_SLOTS = (MULTIPLIERS == 4) ? 8 : 2;
+  localparam int SLOT_BITS = $clog2(POINT_SLOTS);
+  localparam int OBSERVATION_ENTRIES = (MULTIPLIERS == 4) ? 8 : 4;   // w and t entries
+  localparam int ENTRY_BITS = $clog2(OBSERVATION_ENTRIES);
+  localparam int TURN_ENTRIES = (MULTIPLIERS == 4) ? 4 : 3;          // q, r and accumulator entries
+
+  function automatic logic [1:0] turn_next(logic [1:0] entry);
+    return (entry == 2'(TURN_ENTRIES - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  // Chains of each kind that a pair runs at a rotation of the schedule. With two pairs, pair 0
+  // carries 17 products an observation and 6 a point, pair 1 19 and 3. With three pairs every
+  // pair carries exactly 12 products an observation and 3 a point. With four pairs the t chains
+  // change hands by observation parity and u row i of point k runs on pair (i + k) mod 4, so
+  // every pair carries 9 products an observation and 2.25 a point. Fewer pairs ignore rotation.
+  function automatic logic [5:0] chain_mask(int pair, int kind, int rotation);
     logic [5:0] mask;
     mask = 6'b0;
     if (MULTIPLIERS == 2) begin
@@ -56,20 +70,49 @@ package spu_slice_pkg;
     end else begin
       case ({pair[1:0], kind[2:0]})
         {2'd0, 3'd0}: mask = 6'b000001;
-        {2'd0, 3'd2}: mask = 6'b000001;
-        {2'd0, 3'd4}: mask = 6'b000011;
         {2'd1, 3'd0}: mask = 6'b000010;
-        {2'd1, 3'd2}: mask = 6'b000010;
-        {2'd1, 3'd4}: mask = 6'b001100;
-        {2'd2, 3'd1}: mask = 6'b000111;
-        {2'd2, 3'd2}: mask = 6'b000100;
-        {2'd2, 3'd4}: mask = 6'b010000;
-        {2'd3, 3'd3}: mask = 6'b000011;
-        {2'd3, 3'd4}: mask = 6'b100000;
+        {2'd2, 3'd1}: mask = 6'b000011;
+        {2'd2, 3'd3}: mask = 6'b000001;
+        {2'd3, 3'd1}: mask = 6'b000100;
+        {2'd3, 3'd3}: mask = 6'b000010;
         default: mask = 6'b0;
       endcase
+
+      // t by observation parity
+      if (kind == 4) begin
+        case ({rotation[0], pair[1:0]})
+          {1'b0, 2'd0}: mask = 6'b000001;
+          {1'b0, 2'd1}: mask = 6'b000010;
+          {1'b0, 2'd2}: mask = 6'b000100;
+          {1'b0, 2'd3}: mask = 6'b111000;
+          {1'b1, 2'd0}: mask = 6'b000011;
+          {1'b1, 2'd1}: mask = 6'b001100;
+          {1'b1, 2'd2}: mask = 6'b010000;
+          default: mask = 6'b100000;
+        endcase
+      end
+
+      // u by point
+      if (kind == 2) begin
+        for (int row = 0; row < 3; row++) begin
+          mask[row] = ((row + rotation) % 4 == pair);
+        end
+      end
     end
     return mask;
+  endfunction
+
+  // Stream rotation
+  function automatic int rotation(int kind, logic [8:0] index);
+    return (kind == 2) ? int'(index[1:0]) : int'(index[0]);
+  endfunction
+
+  // Chains at any rotation
+  function automatic logic [5:0] pair_chains(int pair, int kind);
+    pair_chains = 6'b0;
+    for (int r = 0; r < 4; r++) begin
+      pair_chains = pair_chains | chain_mask(pair, kind, r);
+    end
   endfunction
 
 endpackage
