@@ -107,3 +107,6 @@ need a reason from a report, a review or a failing test. Since the freeze:
   twice (the slice's rtl comparison, 528 registers unproved).
 - 8108bc3: the top gates the slices' scan inputs with ``scan_en`` (run 14's equiv and rtl
   checks, 97 slice ``scan_in`` pins different from the RTL).
+- The four-pair schedule of the slice (the bench's workload and rate runs at MULTIPLIERS = 4,
+  47.75 against 40.5); at MULTIPLIERS = 2 the same function and cycles, proved by Yosys
+  equivalence of the sequencer and datapath, with a netlist that differs in names.

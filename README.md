@@ -25,7 +25,8 @@ constraints and flow has been signed off yet (see Open).
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
-| cycles per observation x multipliers | at most 40.5 | 20.04 x 2 = 40.08 (one full window of 477 points of 2 to 8, from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations); earlier figure 19.78 x 2 from the difference of a full and a half window | bench `workload` (commit d76921e), `signoff run --only bench` |
+| cycles per observation x multipliers | at most 40.5 | 20.04 x 2 = 40.08 (one full window of 477 points of 2 to 8, from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations); earlier figure 19.78 x 2 from the difference of a full and a half window. At MULTIPLIERS = 4: 10.11 x 4 = 40.45 (47.75 before the four-pair schedule); on four other random windows of the same kind 40.39 to 40.55 (scratch runs), so the margin is thin and one missed. MULTIPLIERS = 3 gives 40.73 to 41.23 on such windows (scratch runs; over the limit, open) | bench `workload`, `signoff run --only bench`; `make function-rates` for 2 and 4 |
+| rate formula, five point shapes | within 15% | MULTIPLIERS = 4: 1.140, 1.086, 1.064, 1.115 times the formula for 64 points of 1, 64 of 2, 32 of 8 and 8 of 32 a slice; one point of 256 takes 1.596 times (outside what the formula covers, see the interface note). MULTIPLIERS = 2: 1.141, 1.107, 1.058, 1.067, and 1.073 | `make function-rates` (bench `rates`) |
 | slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,377 at 2 (46,258 before the RTL's last change; 53,254 at 3) | sign-off size, slice rebuild; `runs/slice_sizing.rst` |
 | slice setup, SS / TT / FF | 0 | +34.5 / +130.0 / +177.7 ps | sign-off slack, slice rebuild after its two ECO rounds (`runs/slice_rebuild.rst`, `build/signoff/spu_slice`) |
 | slice hold, SS / TT / FF | 0 | +21.8 / +11.0 / +3.0 ps | sign-off slack, same run |
@@ -78,7 +79,7 @@ slice instance.
 ## RTL freeze
 
 The RTL was frozen at commit 81bf239 (the ring reset in stages of its own, called for by the top's
-global route). Line and branch coverage is 100% at both levels and runs in CI. Two changes have
+global route). Line and branch coverage is 100% at both levels and runs in CI. These changes have
 followed, each with its report:
 
 - The slice's assertions wait for the first reset, in simulation only, since the top's gatesim
@@ -93,6 +94,12 @@ followed, each with its report:
   in the layout only and its equiv and rtl checks found the 97 slice `scan_in` pins different
   from the RTL. The layout flow now moves these gates beside their ports instead of adding its
   own. Bench, coverage and the mutant score are unchanged.
+- The slice's sequencer and datapath take a four-pair schedule (the t chains change hands by
+  observation parity and the u rows turn with the point, with eight point slots), since the
+  bench's workload and rate runs at MULTIPLIERS = 4 failed (47.75 against 40.5). At
+  MULTIPLIERS = 2 a Yosys equivalence proof of both modules against the earlier RTL passes, and
+  every bench run gives the same cycles, but the netlist is not the same (instance names,
+  source lines), so the slice's layout of record predates it and has to be made again.
 
 ## Limits of the design
 
