@@ -18,9 +18,10 @@ review findings and the test or run that covers each.
 
 Figures name the run or commit that produced them. The slice signs off (SIGNOFF PASS on the rebuild
 in `runs/slice_rebuild.rst`); the top does not yet. The layout figures come from the slice rebuild
-and top run 26, both laid out before the stream ports were timed against the neighbours' clock
-(commit 96674e5) and before the ECO's present arrival targets; no layout of the present
-constraints and flow has been signed off yet (see Open).
+and top run 26, both laid out before the four-pair schedule changed the slice's netlist (commit
+b2d7c2c), before the stream ports were timed against the neighbours' clock (commit 96674e5) and
+before the ECO's present arrival targets. No layout of the present RTL, constraints and flow has
+been made yet (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -111,8 +112,12 @@ followed, each with its report:
 
 ## Open
 
-- The slice signs off: its rebuild from the committed RTL and flow on a clean clone ends SIGNOFF
-  PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
+- Both levels are to be laid out again with the four-pair RTL, the port timing against the
+  neighbours' clock and the present flow, and signed off. A slice build from synthesis was
+  started on a clean clone at commit 6dc3a58; the earlier attempt on the old RTL is in
+  `runs/slice_rebuild_partial_eco.rst`. The figures below are those of the earlier layouts.
+- The slice signed off on the earlier RTL: its rebuild from the committed RTL and flow on a clean
+  clone ended SIGNOFF PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
   the limit) pass with little room.
 - The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
   run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
