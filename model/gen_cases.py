@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import spu_model as model
 
 # Bench memory sizes, in entries. They must match tb/spu_tb.sv.
-JAC_DEPTH = 32768
+JAC_DEPTH = 65536
 P_DEPTH = 4096
 SP_DEPTH = 4096
 WINDOW_WORDS = 32
@@ -237,13 +237,24 @@ class CaseSet:
 # RUNS
 # The bench takes windows and vectors by index, in the order they are added here.
 
-def run_workload(cases):
-    rng = cases.rng
+# Further windows of the sustained workload, each drawn from a seed of its own. All of them missed
+# 40.5 with three or four multipliers before the schedule's present staging and shares (seed 1019
+# with four only; the others with three, and 1001, 1008 and 1014 with four as well).
+WORKLOAD_SEEDS = [1001, 1008, 1009, 1010, 1014, 1018, 1019]
+
+
+def add_workload_window(cases, rng):
     values = Values(rng, special=0.0)
     sizes = full_window_sizes(rng)
     cameras = spread_cameras(rng, sizes, 64, distance=1)
     window = cases.add_window(model.window_beats(64, build_points(values, cameras)), 0)
     cases.add_vector(window, random_p(values, 64))
+
+
+def run_workload(cases):
+    add_workload_window(cases, cases.rng)
+    for seed in WORKLOAD_SEEDS:
+        add_workload_window(cases, random.Random(seed))
 
 
 def run_windows(cases):

@@ -22,11 +22,13 @@ package spu_slice_pkg;
   endfunction
 
   // STAGING SIZES
-  localparam int POINT_SLOTS = (MULTIPLIERS == 4) ? 8 : 2;
+  // Three and four pairs hold eight point slots, so that points of one or two observations
+  // overlap their own dependent chains, and deeper w, t, q and r staging to match.
+  localparam int POINT_SLOTS = (MULTIPLIERS >= 3) ? 8 : 2;
   localparam int SLOT_BITS = $clog2(POINT_SLOTS);
-  localparam int OBSERVATION_ENTRIES = (MULTIPLIERS == 4) ? 8 : 4;   // w and t entries
+  localparam int OBSERVATION_ENTRIES = (MULTIPLIERS >= 3) ? 8 : 4;   // w and t entries
   localparam int ENTRY_BITS = $clog2(OBSERVATION_ENTRIES);
-  localparam int TURN_ENTRIES = (MULTIPLIERS == 4) ? 4 : 3;          // q, r and accumulator entries
+  localparam int TURN_ENTRIES = (MULTIPLIERS >= 3) ? 4 : 3;          // q, r and accumulator entries
 
   function automatic logic [1:0] turn_next(logic [1:0] entry);
     return (entry == 2'(TURN_ENTRIES - 1)) ? 2'd0 : entry + 2'd1;

@@ -4,7 +4,7 @@ module spu_tb;
   timeprecision 1ps;
 
   // CASE MEMORY SIZES
-  localparam int JAC_DEPTH = 32768;
+  localparam int JAC_DEPTH = 65536;
   localparam int P_DEPTH = 4096;
   localparam int SP_DEPTH = 4096;
   localparam int WINDOW_WORDS = 32;
@@ -873,18 +873,30 @@ module spu_tb;
   // RUNS
   // ---------------------------------------------------------------------------
 
+  // Every window of the case file is one sustained workload (the interface note, Throughput and
+  // latency), judged on its own: the product time over the busiest slice's observations, times
+  // the multipliers, may not exceed 40.5.
   task automatic test_workload();
-    int busiest = window_word(0, 4);
+    int busiest;
     real per_observation;
-    load_window(0);
-    run_vector(0);
-    per_observation = real'(product_time) / real'(busiest);
-    $display("product time %0d cycles with %0d observations in the busiest slice", product_time, busiest);
-    $display("FIGURE cycles_per_observation %.2f", per_observation);
-    if (per_observation * spu_pkg::MULTIPLIERS > 40.5) begin
-      fail($sformatf("%.2f cycles an observation times %0d multipliers is over 40.5",
-                     per_observation, spu_pkg::MULTIPLIERS));
+    real worst = 0.0;
+    for (int vector = 0; vector < vector_total(); vector++) begin
+      busiest = window_word(vector_word(vector, 5), 4);
+      load_window(vector_word(vector, 5));
+      run_vector(vector);
+      per_observation = real'(product_time) / real'(busiest);
+      $display("window %0d: product time %0d cycles with %0d observations in the busiest slice, %.3f x %0d = %.2f",
+               vector_word(vector, 5), product_time, busiest, per_observation, spu_pkg::MULTIPLIERS,
+               per_observation * spu_pkg::MULTIPLIERS);
+      if (per_observation > worst) begin
+        worst = per_observation;
+      end
+      if (per_observation * spu_pkg::MULTIPLIERS > 40.5) begin
+        fail($sformatf("window %0d: %.3f cycles an observation times %0d multipliers is over 40.5",
+                       vector_word(vector, 5), per_observation, spu_pkg::MULTIPLIERS));
+      end
     end
+    $display("FIGURE cycles_per_observation %.2f", worst);
   endtask
 
   // Each window fills every slice with points of one size. A slice holding a single point is reported
@@ -1442,7 +1454,7 @@ module spu_tb;
       test = "workload";
     end
     case (test)
-      "workload": watchdog_ns = 200000;
+      "workload": watchdog_ns = 1000000;
       "windows": watchdog_ns = 400000;
       "reset_lengths": watchdog_ns = 3000000;
       default: watchdog_ns = 300000;
