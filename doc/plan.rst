@@ -113,11 +113,12 @@ with the work:
 - the t chains change hands between the two groups on alternate observations
 - u row i of the k-th point of the slice runs on pair (i + k) mod 4
 
-Every pair then carries nine products an observation and 2.25 a point on average. Four pairs hold
-eight point slots, eight staging entries for the w and t chains and four for the q and r chains
-and the accumulator updates, so that points of one or two observations overlap their own
-dependent chains. Every setting gives the same words, at
-about 20 cycles an observation with two pairs and about 10 with four.
+Every pair then carries nine products an observation and 2.25 a point on average. Three and four
+pairs hold eight point slots, eight staging entries for the w and t chains and four for the q and
+r chains and the accumulator updates, so that points of one or two observations overlap their own
+dependent chains; two pairs hold two, four and three. Every setting gives the same words, at
+about 20 cycles an observation with two pairs, 13 with three and 10 with four on the sustained
+workload.
 
 Every pair has one in-order stream per kind. When a thread comes free, the sequencer picks the
 first stream whose next chain is ready, in the order U, W, R, then T if every T entry is taken,
@@ -225,20 +226,23 @@ Measured throughput
 The ideal is 36 / ``MULTIPLIERS`` cycles an observation plus 9 / ``MULTIPLIERS`` a point, which is
 12.75 at three pairs and 19.1 at two for points of four observations. About 40 cycles of a
 product lie outside the slices (7 before ``START`` and about 33 from the last update to the first
-S*p beat), and the filling of the first chains and the drain of the last point cost about 95
-cycles a pair, because no other work can cover them in a single product. The testbench measures
-the sustained workload as the interface note defines it:
+S*p beat). With four pairs the pairs that carry the q rows wait at the end of a product for the
+r rows of the last points, and those that carry the w steps and r rows wait at its start for the
+first q rows and u, about 110 cycles a pair in all on a full slice (``runs/slice_schedule.rst``).
+The testbench measures the sustained workload as the interface note defines it, on eight windows
+(``make function-rates``):
 
 ============  =========================  ==================
 multipliers   cycles an observation      times multipliers
 ============  =========================  ==================
-2             20.04                      40.08
-4             10.11                      40.45
+2             19.99 to 20.06             39.98 to 40.11
+3             13.12 to 13.14             39.35 to 39.42
+4             10.09 to 10.15             40.38 to 40.61
 ============  =========================  ==================
 
-Four pairs meet the limit of 40.5 with little room. On four other random windows of the same
-kind they gave 40.39 to 40.55, so one of them missed it. Three pairs, which keep their fixed share,
-give 40.73 to 41.23 on such windows and miss it too (scratch runs, not part of the testbench).
+Two and three pairs meet the limit of 40.5. Four pairs miss it on four of the eight windows, by up
+to 7 cycles of 2,592; no change of their shares, staging or pick order that was tried keeps every
+window under it (``runs/slice_schedule.rst``), so this stays open.
 
 Top level
 ---------

@@ -1,0 +1,83 @@
+Slice schedule at three and four pairs
+======================================
+
+Scratch runs of the bench's ``workload`` run on random windows of the sustained workload (the
+interface note, Throughput and latency), each window written by ``model/gen_cases.py``'s
+workload generator from a seed of its own (seeds 1000 to 1063), one window a run, on Verilator
+benches built like ``make function-rates`` builds them. The figure of a window is its product time
+(``p_tlast`` transfer to the first ``sp_tvalid``) over the busiest slice's 256 observations, times
+the multipliers; the limit is 40.5, that is 2,592 cycles with four pairs and 3,456 with three.
+None of these scratch benches, variants or probes is part of the repository; the variants were
+copies of the RTL with the change named below.
+
+Three pairs
+-----------
+
+Before commit fb1ed47 three pairs kept the staging of two pairs (two point slots, four w and t
+entries, three turn entries). On windows 1000 to 1023 the workload took 3,444 to 3,524 cycles,
+40.36 to 41.30, over the limit on 22 of the 24; 64 points of one observation a slice took 1,552
+cycles, 1.617 times the rate formula. With the staging of four pairs (the commit) the same
+windows take 3,352 to 3,364 cycles (39.28 to 39.42) and the rate shapes 1.094 (64 points of 1),
+1.052, 1.031, 1.038 and, for one point of 256, 1.116 times the formula.
+
+Four pairs
+----------
+
+The present schedule (unchanged by the commit) took 2,574 to 2,599 cycles on windows 1000 to
+1023, mean 2,584.2; four windows were over 2,592 (1001: 2,594, 1008: 2,593, 1014: 2,595, 1019:
+2,599, that is 40.61). All four are in the bench's workload case file, so the run at
+MULTIPLIERS = 4 fails and is a listed miss.
+
+A probe bound into the sequencer (scratch) counted each pair's issue cycles in window 1019.
+In the slowest slice (slice 5, 256 observations in 64 points) every pair issued 2,448
+products (9 an observation and 2.25 a point) in a phase of 2,559 cycles, so each pair stood
+idle for 111 cycles; 40 more cycles lie outside the slices. Pairs 0 and 1, which carry the q
+rows, were idle 5 cycles at the start and about 95 after their last q (cycle 2,364), when
+only t chains that wait for r remain for them. Pairs 2 and 3, which carry the w steps and the
+r rows, issue nothing until the first q rows land (cycle 27) and only w steps until the first
+point's u is done, so they were idle 55 and 84 cycles in the first 200; they then stayed busy
+to the end. The loss is structural: the pass-one work of pairs 0 and 1 (q, 6 products an
+observation each) and of pairs 2 and 3 (w, 4 and 2) differ, so the pairs with little pass-one
+work wait at the start and those with little pass-two work wait at the end.
+
+Variants tried on windows 1000 to 1023 (mean product time in cycles, highest figure, windows over
+the limit); the present schedule is 2,584.2, 40.61, 4:
+
+=======================================================================  ========  =======  ====
+variant                                                                   mean      highest  over
+=======================================================================  ========  =======  ====
+q rows by observation parity on all four pairs, w steps on pairs 0 to 2,  n/a       47.47    24
+both r rows on pair 3
+q rows by parity on all pairs, r rows on pairs 0 and 1, t by parity       n/a       41.77    24
+the same, q before r in the pick order                                    2,668.5   41.91    24
+the same, q first of all                                                  n/a       42.2*    all
+t over four observations, one t chain in four moved from pair 3 to each   2,672.0   41.94    24
+of pairs 0 and 1
+q first of all, present shares                                            n/a       46.3*    all
+u rows over eight points: pairs 0 and 1 eight, pairs 2 and 3 four          2,604.1   40.83    24
+u rows over eight points: pairs 0 and 1 seven, pairs 2 and 3 five          2,583.7   40.50    0
+q row 0 of one observation in four on pair 2, q row 1 of another on      2,736.1   43.27    24
+pair 3, t chains rebalanced
+q row 1 of one observation in four on pair 3, one t chain moved to pair 1  2,606.3   41.00    23
+the same, q first on pair 3                                               2,579.8   40.44    0
+(windows 1024 to 1063: 2,581.8, 40.55, 3 over)
+the same with the u rows over eight points (seven, seven, five, five)     2,586.4   40.58    1
+the same as two rows up, u before q on pair 3                             2,580.5   40.42    0
+q on pairs 2 and 3 with q first there (both at once)                      2,694.1   42.50    24
+the same, q after w on pair 2                                              2,704.8   42.69    24
+q row 1 of odd observations on pair 3, q first on pair 3                   2,638.3   41.48    24
+q row 1 and row 0 of one observation in four each on pair 3                2,623.3   41.19    24
+16 w and t entries                                                        2,611.4   41.03    24
+4 w and t entries                                                         2,757.2   43.41    24
+4 point slots                                                             2,584.5   40.61    3
+pairs 2 and 3 share the q streams of pairs 0 and 1 and take a q row when  2,619.7   41.50    64 of
+they have nothing else ready (windows 1000 to 1063)                                          64
+=======================================================================  ========  =======  ====
+
+``*`` window 1019 only. ``n/a``: the mean was not taken.
+
+No variant kept every window under the limit. Moving q rows to pairs 2 and 3 gives them work
+at the start, but a q row that waits behind their w steps holds one of the four q entries and
+stalls pass one, and a q row that goes first delays the serial w chains. More w and t entries
+let pass one run further ahead and leave a longer tail of pass-two work; fewer starve the middle.
+The schedule at four pairs is therefore left as it was, and the miss stays open.

@@ -20,14 +20,14 @@ Figures name the run or commit that produced them. The slice signs off (SIGNOFF 
 in `runs/slice_rebuild.rst`); the top does not yet. The layout figures come from the slice rebuild
 and top run 26, both laid out before the four-pair schedule changed the slice's netlist (commit
 b2d7c2c), before the stream ports were timed against the neighbours' clock (commit 96674e5) and
-before the ECO's present arrival targets. No layout of the present RTL, constraints and flow has
-been made yet (see Open).
+before the ECO's present arrival targets, and before three pairs took the staging of four
+(commit fb1ed47). No layout of the present RTL, constraints and flow has been made yet (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
-| cycles per observation x multipliers | at most 40.5 | 20.04 x 2 = 40.08 (one full window of 477 points of 2 to 8, from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations); earlier figure 19.78 x 2 from the difference of a full and a half window. At MULTIPLIERS = 4: 10.11 x 4 = 40.45 (47.75 before the four-pair schedule); on four other random windows of the same kind 40.39 to 40.55 (scratch runs), so the margin is thin and one missed. MULTIPLIERS = 3 gives 40.73 to 41.23 on such windows (scratch runs; over the limit, open) | bench `workload`, `signoff run --only bench`; `make function-rates` for 2 and 4 |
-| rate formula, five point shapes | within 15% | MULTIPLIERS = 4: 1.140, 1.086, 1.064, 1.115 times the formula for 64 points of 1, 64 of 2, 32 of 8 and 8 of 32 a slice; one point of 256 takes 1.596 times (outside what the formula covers, see the interface note). MULTIPLIERS = 2: 1.141, 1.107, 1.058, 1.067, and 1.073 | `make function-rates` (bench `rates`) |
+| cycles per observation x multipliers | at most 40.5 | on eight full windows of 2 to 8 observations a point (from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations): 19.99 to 20.06 x 2 = 39.98 to 40.11 at MULTIPLIERS = 2, the delivered setting; 39.35 to 39.42 at 3; 40.38 to 40.61 at 4, over the limit on four of the eight windows (a listed miss, open) | bench `workload`, `signoff run --only bench` (MULTIPLIERS = 2); `make function-rates` for 2, 3 and 4 |
+| rate formula, five point shapes | within 15% | MULTIPLIERS = 4: 1.140, 1.086, 1.064, 1.115 times the formula for 64 points of 1, 64 of 2, 32 of 8 and 8 of 32 a slice; one point of 256 takes 1.596 times (outside what the formula covers, see the interface note). MULTIPLIERS = 3: 1.094, 1.052, 1.031, 1.038, and 1.116. MULTIPLIERS = 2: 1.141, 1.107, 1.058, 1.067, and 1.073 | `make function-rates` (bench `rates`) |
 | slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,377 at 2 (46,258 before the RTL's last change; 53,254 at 3) | sign-off size, slice rebuild; `runs/slice_sizing.rst` |
 | slice setup, SS / TT / FF | 0 | +34.5 / +130.0 / +177.7 ps | sign-off slack, slice rebuild after its two ECO rounds (`runs/slice_rebuild.rst`, `build/signoff/spu_slice`) |
 | slice hold, SS / TT / FF | 0 | +21.8 / +11.0 / +3.0 ps | sign-off slack, same run |
@@ -59,7 +59,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test, checks that the committed cases are what the generator writes, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the bench's workload
-and rate runs at MULTIPLIERS = 2 and 4 (`make function-rates`), takes the slice through global
+and rate runs at MULTIPLIERS = 2, 3 and 4 (`make function-rates`, where the workload at 4 is a
+listed miss: it runs and is reported, and the target fails if it passes while listed or fails on
+anything but the throughput limit), takes the slice through global
 placement with the floorplan and scan check, and runs `signoff run --early` on the placed slice and
 on the top's netlist. Other targets: `make cases` regenerates `tests/cases/`, and
 `make -f flow/flow.mk` holds the flow steps of both levels. `make signoff` rebuilds both levels
@@ -101,6 +103,11 @@ followed, each with its report:
   MULTIPLIERS = 2 a Yosys equivalence proof of both modules against the earlier RTL passes, and
   every bench run gives the same cycles, but the netlist is not the same (instance names,
   source lines), so the slice's layout of record predates it and has to be made again.
+- Three pairs take the staging of four (eight point slots, eight w and t entries, four turn
+  entries), since at MULTIPLIERS = 3 the workload run missed 40.5 on seven of its eight windows
+  and points of one observation took 1.617 times the rate formula (commit fb1ed47,
+  `runs/slice_schedule.rst`). Two and four pairs are unchanged, but the source lines move, so
+  the layouts are made again from this commit.
 
 ## Limits of the design
 
@@ -112,10 +119,18 @@ followed, each with its report:
 
 ## Open
 
+- At MULTIPLIERS = 4 the sustained workload misses 40.5 on four of the bench's eight windows
+  (40.52 to 40.61, up to 7 cycles over 2,592). The pairs that carry the q rows wait at the end of
+  a product and those that carry the w steps and r rows wait at its start, about 110 cycles a
+  pair on a full slice; none of the share, staging and pick-order changes tried keeps every
+  window under the limit (`runs/slice_schedule.rst`). `make function-rates` runs it as a listed
+  miss. The delivered setting, MULTIPLIERS = 2, and 3 meet the limit.
 - Both levels are to be laid out again with the four-pair RTL, the port timing against the
-  neighbours' clock and the present flow, and signed off. A slice build from synthesis was
-  started on a clean clone at commit 6dc3a58; the earlier attempt on the old RTL is in
-  `runs/slice_rebuild_partial_eco.rst`. The figures below are those of the earlier layouts.
+  neighbours' clock and the present flow, and signed off. The slice build at commit 6dc3a58
+  reached its second ECO round and was lost with its machine (`runs/slice_four_pair_build.rst`);
+  a build from synthesis at commit fb1ed47 was started on a clean clone (see that record for how
+  far it went). The earlier attempt on the old RTL is in `runs/slice_rebuild_partial_eco.rst`.
+  The figures below are those of the earlier layouts.
 - The slice signed off on the earlier RTL: its rebuild from the committed RTL and flow on a clean
   clone ended SIGNOFF PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
   the limit) pass with little room.
