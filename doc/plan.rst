@@ -235,7 +235,7 @@ The testbench measures the sustained workload as the interface note defines it, 
 ============  =========================  ==================
 multipliers   cycles an observation      times multipliers
 ============  =========================  ==================
-2             19.99 to 20.06             39.98 to 40.11
+2             19.99 to 20.05             39.98 to 40.11
 3             13.12 to 13.14             39.35 to 39.42
 4             10.09 to 10.15             40.38 to 40.61
 ============  =========================  ==================

@@ -81,3 +81,7 @@ at the start, but a q row that waits behind their w steps holds one of the four 
 stalls pass one, and a q row that goes first delays the serial w chains. More w and t entries
 let pass one run further ahead and leave a longer tail of pass-two work; fewer starve the middle.
 The schedule at four pairs is therefore left as it was, and the miss stays open.
+
+The listed miss was seen to be handled both ways: ``make function-rates RATE_MISSES=2/workload``
+(a passing run listed) fails the target on ``2/workload``, and ``make function-rates
+RATE_MISSES=`` (nothing listed) fails it on ``4/workload``.

@@ -26,7 +26,7 @@ before the ECO's present arrival targets, and before three pairs took the stagin
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
-| cycles per observation x multipliers | at most 40.5 | on eight full windows of 2 to 8 observations a point (from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations): 19.99 to 20.06 x 2 = 39.98 to 40.11 at MULTIPLIERS = 2, the delivered setting; 39.35 to 39.42 at 3; 40.38 to 40.61 at 4, over the limit on four of the eight windows (a listed miss, open) | bench `workload`, `signoff run --only bench` (MULTIPLIERS = 2); `make function-rates` for 2, 3 and 4 |
+| cycles per observation x multipliers | at most 40.5 | on eight full windows of 2 to 8 observations a point (from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations): 19.99 to 20.05 x 2 = 39.98 to 40.11 at MULTIPLIERS = 2, the delivered setting; 39.35 to 39.42 at 3; 40.38 to 40.61 at 4, over the limit on four of the eight windows (a listed miss, open) | bench `workload`, `signoff run --only bench` (MULTIPLIERS = 2); `make function-rates` for 2, 3 and 4 |
 | rate formula, five point shapes | within 15% | MULTIPLIERS = 4: 1.140, 1.086, 1.064, 1.115 times the formula for 64 points of 1, 64 of 2, 32 of 8 and 8 of 32 a slice; one point of 256 takes 1.596 times (outside what the formula covers, see the interface note). MULTIPLIERS = 3: 1.094, 1.052, 1.031, 1.038, and 1.116. MULTIPLIERS = 2: 1.141, 1.107, 1.058, 1.067, and 1.073 | `make function-rates` (bench `rates`) |
 | slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,377 at 2 (46,258 before the RTL's last change; 53,254 at 3) | sign-off size, slice rebuild; `runs/slice_sizing.rst` |
 | slice setup, SS / TT / FF | 0 | +34.5 / +130.0 / +177.7 ps | sign-off slack, slice rebuild after its two ECO rounds (`runs/slice_rebuild.rst`, `build/signoff/spu_slice`) |
@@ -37,7 +37,7 @@ before the ECO's present arrival targets, and before three pairs took the stagin
 | slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 262.4 to 308.4 ps, SRAM pins 241.5 to 287.9 ps, skew 66.9 ps at SS (slice alone) | `checks/clock_report.tcl` on the rebuilt slice (`build/checks_s9`) |
 | hold buffers, SLVT, utilization | under 10%, at most 28% | 6.30%, 16.6%, 56.5% | `checks/cell_shares.tcl`, rebuilt slice |
 | mutants, all modules / control | 85% / 70% | top 80% / 90% (open: the same six survivors as every run since run 21), slice 86.7% / 95% | `signoff run --only mutants` on the four-pair RTL (commit b2d7c2c), each level |
-| line and branch coverage | 90% | slice 100% / 100%, top 100% / 100% | sign-off coverage, in CI |
+| line and branch coverage | 90% | slice 99.56% / 99.69%, top 99.70% / 99.80%: the one branch not reached is the sequencer's step over an index at which a pair has no chain of a kind (`spu_slice_seq.sv`, stream pointers), which only the rotations of four pairs use, while the sign-off bench runs MULTIPLIERS = 2 | sign-off coverage, CI trial at commit fb1ed47 |
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
 | top global route | no overflow | 0 edges over, spacing rule on 45 trunk nets; after its repair setup +0.01 ps, hold +9.8 ps (estimated, 10 ps margin) | run 20, `runs/top_run20.rst` |
