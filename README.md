@@ -36,7 +36,7 @@ before the ECO's present arrival targets, and before three pairs took the stagin
 | slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | 49.9 ps, data slew pass (worst 319.9 ps against 320, at FF) | sign-off clocks and electrical, same run |
 | slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 262.4 to 308.4 ps, SRAM pins 241.5 to 287.9 ps, skew 66.9 ps at SS (slice alone) | `checks/clock_report.tcl` on the rebuilt slice (`build/checks_s9`) |
 | hold buffers, SLVT, utilization | under 10%, at most 28% | 6.30%, 16.6%, 56.5% | `checks/cell_shares.tcl`, rebuilt slice |
-| mutants, all modules / control | 85% / 70% | top 80% / 90% (open: the same six survivors as every run since run 21), slice 86.7% / 95% | `signoff run --only mutants` on the four-pair RTL (commit b2d7c2c), each level |
+| mutants, all modules / control | 85% / 70% | top 80% / 90% (open: the same six survivors as every run since run 21), slice 86.7% / 95% | `signoff run --only mutants`, each level, at commit b2d7c2c and again in the CI trial at fb1ed47 |
 | line and branch coverage | 90% | slice 99.56% / 99.69%, top 99.70% / 99.80%: the one branch not reached is the sequencer's step over an index at which a pair has no chain of a kind (`spu_slice_seq.sv`, stream pointers), which only the rotations of four pairs use, while the sign-off bench runs MULTIPLIERS = 2 | sign-off coverage, CI trial at commit fb1ed47 |
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
