@@ -87,6 +87,9 @@ round, repeaters             (FAIL)                                             
 along the margins
 top run 26, fourth  1a1dda7  sign-off       +19.0          0         -3.9 FF    0       M4.  9.60% hold      ``top_run26.rst``
 round, hold only             (FAIL)                                                          buffers
+slice global route  fb1ed47  global route   +5.0 (flow)    0         +5.0 (5    0       n/a  917 hold        ``slice_four_pair_build.rst``
+(staging of four                                                     ps margin)                buffers
+at three pairs)
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures
@@ -110,3 +113,6 @@ need a reason from a report, a review or a failing test. Since the freeze:
 - The four-pair schedule of the slice (the bench's workload and rate runs at MULTIPLIERS = 4,
   47.75 against 40.5); at MULTIPLIERS = 2 the same function and cycles, proved by Yosys
   equivalence of the sequencer and datapath, with a netlist that differs in names.
+- fb1ed47: three pairs take the staging of four (the bench's workload run at MULTIPLIERS = 3,
+  40.36 to 41.30 on its windows, and its rate run, 1.617 times the formula for points of one);
+  two and four pairs unchanged (``slice_schedule.rst``).

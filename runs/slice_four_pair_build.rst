@@ -8,8 +8,7 @@ Build at commit 6dc3a58 (lost)
 eight cores and later widened to fifteen. Its logs and databases were lost when the machine was
 replaced; the figures below were read from its logs while it ran.
 
-- Synthesis, placement and clock tree as in the earlier rebuild's flow; global route 12 minutes,
-  detailed route 1 h 58 at eight threads, peak 24.9 GB, 0 violations.
+- Global route 12 minutes; detailed route 1 h 58 at eight threads, peak 24.9 GB, 0 violations.
 - First ECO round (variant ``eco1``, about 1 h 43): before it, setup +46.05 ps at SS, +137.80 at
   TT, +183.76 at FF, hold +18.84, +7.01 and -6.19 ps. Clock-pin slew at TT 120.17 ps with 37 pins
   over 60 ps; 16 leaves split, after which 47.65 ps and none over (hold then +6.49, -1.80, -8.11
@@ -32,4 +31,14 @@ Build at commit fb1ed47
 -----------------------
 
 The same command on a new clean clone at commit fb1ed47 (three pairs with the staging of four),
-started at 00:30 on 2026-12-29, the flow pinned to eight cores. Synthesis took 12 minutes.
+started at 00:30 on 2026-12-29, the flow pinned to eight cores (the stage stamps give the times):
+
+- synthesis done at 00:36, placement at 00:50, clock tree at 00:57;
+- global route done at 01:13: no overflow (27.44% of the routing resource used), 666,636 um;
+  its repair removed one buffer for setup (worst endpoint then +5.0 ps, margin 0) and inserted
+  917 hold buffers (hold from -22.6 ps on 920 endpoints to +5.0 ps, margin 5 ps); 54,613 cells;
+- detailed route started at about 01:20.
+
+Beside it, on seven other cores, the slice's abstract was written from its placed database and
+the top's synthesis (done 00:57) and placement (done 01:19; its detailed placement report counts 41,198 cells) ran as
+the stages of ``build-top`` do; the top's clock tree waits for the routed slice's views.
