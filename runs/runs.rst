@@ -87,8 +87,8 @@ round, repeaters             (FAIL)                                             
 along the margins
 top run 26, fourth  1a1dda7  sign-off       +19.0          0         -3.9 FF    0       M4.  9.60% hold      ``top_run26.rst``
 round, hold only             (FAIL)                                                          buffers
-slice global route  fb1ed47  global route   +5.0 (flow)    0         +5.0 (5    0       n/a  917 hold        ``slice_four_pair_build.rst``
-(staging of four                                                     ps margin)                buffers
+slice global route  fb1ed47  global route   +5.0 (flow)    0         +5.0       0       n/a  917 hold        ``slice_four_pair_build.rst``
+(staging of four                                                     (flow)                    buffers
 at three pairs)
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
