@@ -43,36 +43,42 @@ work wait at the start and those with little pass-two work wait at the end.
 Variants tried on windows 1000 to 1023 (mean product time in cycles, highest figure, windows over
 the limit); the present schedule is 2,584.2, 40.61, 4:
 
-=======================================================================  ========  =======  ====
-variant                                                                   mean      highest  over
-=======================================================================  ========  =======  ====
-q rows by observation parity on all four pairs, w steps on pairs 0 to 2,  n/a       47.47    24
-both r rows on pair 3
-q rows by parity on all pairs, r rows on pairs 0 and 1, t by parity       n/a       41.77    24
-the same, q before r in the pick order                                    2,668.5   41.91    24
-the same, q first of all                                                  n/a       42.2*    all
-t over four observations, one t chain in four moved from pair 3 to each   2,672.0   41.94    24
-of pairs 0 and 1
-q first of all, present shares                                            n/a       46.3*    all
-u rows over eight points: pairs 0 and 1 eight, pairs 2 and 3 four          2,604.1   40.83    24
-u rows over eight points: pairs 0 and 1 seven, pairs 2 and 3 five          2,583.7   40.50    0
-q row 0 of one observation in four on pair 2, q row 1 of another on      2,736.1   43.27    24
-pair 3, t chains rebalanced
-q row 1 of one observation in four on pair 3, one t chain moved to pair 1  2,606.3   41.00    23
-the same, q first on pair 3                                               2,579.8   40.44    0
-(windows 1024 to 1063: 2,581.8, 40.55, 3 over)
-the same with the u rows over eight points (seven, seven, five, five)     2,586.4   40.58    1
-the same as two rows up, u before q on pair 3                             2,580.5   40.42    0
-q on pairs 2 and 3 with q first there (both at once)                      2,694.1   42.50    24
-the same, q after w on pair 2                                              2,704.8   42.69    24
-q row 1 of odd observations on pair 3, q first on pair 3                   2,638.3   41.48    24
-q row 1 and row 0 of one observation in four each on pair 3                2,623.3   41.19    24
-16 w and t entries                                                        2,611.4   41.03    24
-4 w and t entries                                                         2,757.2   43.41    24
-4 point slots                                                             2,584.5   40.61    3
-pairs 2 and 3 share the q streams of pairs 0 and 1 and take a q row when  2,619.7   41.50    64 of
-they have nothing else ready (windows 1000 to 1063)                                          64
-=======================================================================  ========  =======  ====
+============================================================  =======  =======  ========
+variant                                                       mean     highest  over
+============================================================  =======  =======  ========
+q rows by observation parity on all four pairs, w steps on    n/a      47.47    24
+pairs 0 to 2, both r rows on pair 3
+q rows by parity on all pairs, r rows on pairs 0 and 1, t by  n/a      41.77    24
+parity
+the same, q before r in the pick order                        2,668.5  41.91    24
+the same, q first of all                                      n/a      42.2*    all
+t over four observations, one t chain in four moved from      2,672.0  41.94    24
+pair 3 to each of pairs 0 and 1
+q first of all, present shares                                n/a      46.3*    all
+u rows over eight points: pairs 0 and 1 eight, pairs 2 and 3  2,604.1  40.83    24
+four
+u rows over eight points: pairs 0 and 1 seven, pairs 2 and 3  2,583.7  40.50    0
+five
+q row 0 of one observation in four on pair 2, q row 1 of      2,736.1  43.27    24
+another on pair 3, t chains rebalanced
+q row 1 of one observation in four on pair 3, one t chain     2,606.3  41.00    23
+moved to pair 1
+the same, q first on pair 3 (windows 1024 to 1063: 2,581.8,   2,579.8  40.44    0
+40.55, 3 over)
+the same with the u rows over eight points (seven, seven,     2,586.4  40.58    1
+five, five)
+the same as two rows up, u before q on pair 3                 2,580.5  40.42    0
+q on pairs 2 and 3 with q first there (both at once)          2,694.1  42.50    24
+the same, q after w on pair 2                                 2,704.8  42.69    24
+q row 1 of odd observations on pair 3, q first on pair 3      2,638.3  41.48    24
+q row 1 and row 0 of one observation in four each on pair 3   2,623.3  41.19    24
+16 w and t entries                                            2,611.4  41.03    24
+4 w and t entries                                             2,757.2  43.41    24
+4 point slots                                                 2,584.5  40.61    3
+pairs 2 and 3 share the q streams of pairs 0 and 1 and take   2,619.7  41.50    64 of 64
+a q row when they have nothing else ready (windows 1000 to
+1063)
+============================================================  =======  =======  ========
 
 ``*`` window 1019 only. ``n/a``: the mean was not taken.
 
