@@ -37,7 +37,11 @@ started at 00:30 on 2026-12-29, the flow pinned to eight cores (the stage stamps
 - global route done at 01:13: no overflow (27.44% of the routing resource used), 666,636 um;
   its repair removed one buffer for setup (worst endpoint then +5.0 ps, margin 0) and inserted
   917 hold buffers (hold from -22.6 ps on 920 endpoints to +5.0 ps, margin 5 ps); 54,613 cells;
-- detailed route started at about 01:20.
+- detailed route started at about 01:20, at eight threads: its first pass ended with 27,090
+  violations after 52 minutes (peak 22.5 GB), and its second pass stood at 40% with 20,814 at
+  02:40, slower than the build at 6dc3a58 while the CI trial shared the machine. The session's
+  time ran out before it finished, so it was stopped with the session; the stamps of synthesis,
+  placement and clock tree remain, and the next ``make`` starts again at the route stage.
 
 Beside it, on seven other cores, the slice's abstract was written from its placed database and
 the top's synthesis (done 00:57) and placement (done 01:19; its detailed placement report counts 41,198 cells) ran as
