@@ -3,7 +3,9 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 export DESIGN_NAME = spu_slice
 export DESIGN_NICKNAME = spu_slice
 export PLATFORM = asap7
-export NUM_CORES = 8
+# The slice's stages run at 14 threads, the whole machine but one core, since
+# its detailed route runs before the top needs more than its early stages.
+export NUM_CORES = 14
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # MACROS
