@@ -40,8 +40,7 @@ RATE_SETTINGS = 2 3 4
 # Runs that fail on the present RTL and stay in as listed misses (README, Open): they are run and
 # reported, and count as a miss only when every failure is the throughput limit; a listed run
 # that passes fails the target, so the list stays true.
-# 4/workload: four of the eight windows take 2,593 to 2,599 cycles against 2,592 (up to 40.61).
-RATE_MISSES = 4/workload
+RATE_MISSES =
 RATE_SOURCES = rtl/spu_slice_pkg.sv $(filter-out rtl/spu_pkg.sv rtl/spu_slice_pkg.sv,$(wildcard rtl/*.sv)) \
 	$(wildcard sim/*.sv) tb/spu_tb.sv
 

@@ -394,10 +394,10 @@ module spu_slice_dp
   // Every result float is written by exactly one pair, so it takes that pair's sum under a
   // clock gate of its own, in place of a load multiplexer on each of its bits. The low bits of
   // an entry are those of its observation or point, which fixes the rotation of four pairs.
-  function automatic int result_owner(int kind, int chain, int entry);
+  function automatic int result_owner(int kind, int chain, int entry, int offset);
     result_owner = -1;
     for (int m = 0; m < PAIRS; m++) begin
-      if (chain_mask(m, kind, rotation(kind, 9'(entry)))[chain]) begin
+      if (chain_mask(m, kind, rotation(kind, 9'(entry)) + offset)[chain]) begin
         result_owner = (result_owner < 0) ? m : -2;
       end
     end
@@ -418,24 +418,30 @@ module spu_slice_dp
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       for (genvar c = 0; c < CHAINS; c++) begin : g_chain
-        localparam int OWNER = result_owner(k, c, e);
+        localparam int OWNER = result_owner(k, c, e, 0);
+        // With four pairs the t chains of an observation near the end have an owner of their own.
+        localparam int TAIL_OWNER = (MULTIPLIERS == 4 && k == JOB_T) ? result_owner(k, c, e, 2) : OWNER;
 
-        if (OWNER < 0) begin : g_unowned
+        if (OWNER < 0 || TAIL_OWNER < 0) begin : g_unowned
           $error("chain %0d of kind %0d has no single pair at entry %0d", c, k, e);
         end
 
         logic result_clk;
         logic [31:0] result;
 
+        logic tail_hit;
+
+        assign tail_hit = (TAIL_OWNER != OWNER) && result_hit(TAIL_OWNER, k, c, e);
+
         spu_clock_gate u_result_gate (
           .clk(clk),
-          .enable(result_hit(OWNER, k, c, e) || rst),
+          .enable(result_hit(OWNER, k, c, e) || tail_hit || rst),
           .test_enable(scan_en),
           .gated_clk(result_clk)
         );
 
         always_ff @(posedge result_clk) begin
-          result <= sum[OWNER];
+          result <= tail_hit ? sum[TAIL_OWNER] : sum[OWNER];
         end
 
         case (k)

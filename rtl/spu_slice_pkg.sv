@@ -21,6 +21,9 @@ package spu_slice_pkg;
     endcase
   endfunction
 
+  // Observations at the end of a product whose t chains change hands with four pairs.
+  localparam int TAIL_OBSERVATIONS = 20;
+
   // STAGING SIZES
   // Three and four pairs hold eight point slots, so that points of one or two observations
   // overlap their own dependent chains, and deeper w, t, q and r staging to match.
@@ -38,7 +41,10 @@ package spu_slice_pkg;
   // carries 17 products an observation and 6 a point, pair 1 19 and 3. With three pairs every
   // pair carries exactly 12 products an observation and 3 a point. With four pairs the t chains
   // change hands by observation parity and u row i of point k runs on pair (i + k) mod 4, so
-  // every pair carries 9 products an observation and 2.25 a point. Fewer pairs ignore rotation.
+  // every pair carries 9 products an observation and 2.25 a point. Pairs 0 and 1 run out of q
+  // rows about 20 observations before pairs 2 and 3 run out of r rows, so the t chains of the
+  // last TAIL_OBSERVATIONS observations (rotations 2 and 3) go mostly to pairs 0 and 1: 5
+  // products an observation each there, 4 on pairs 2 and 3. Fewer pairs ignore rotation.
   function automatic logic [5:0] chain_mask(int pair, int kind, int rotation);
     logic [5:0] mask;
     mask = 6'b0;
@@ -80,8 +86,19 @@ package spu_slice_pkg;
         default: mask = 6'b0;
       endcase
 
-      // t by observation parity
-      if (kind == 4) begin
+      // t by observation parity, and in the tail mostly on pairs 0 and 1
+      if (kind == 4 && rotation[1]) begin
+        case ({rotation[0], pair[1:0]})
+          {1'b0, 2'd0}: mask = 6'b000111;
+          {1'b0, 2'd1}: mask = 6'b011000;
+          {1'b0, 2'd2}: mask = 6'b100000;
+          {1'b0, 2'd3}: mask = 6'b000000;
+          {1'b1, 2'd0}: mask = 6'b000011;
+          {1'b1, 2'd1}: mask = 6'b011100;
+          {1'b1, 2'd2}: mask = 6'b000000;
+          default: mask = 6'b100000;
+        endcase
+      end else if (kind == 4) begin
         case ({rotation[0], pair[1:0]})
           {1'b0, 2'd0}: mask = 6'b000001;
           {1'b0, 2'd1}: mask = 6'b000010;
@@ -104,7 +121,7 @@ package spu_slice_pkg;
     return mask;
   endfunction
 
-  // Stream rotation
+  // Stream rotation, before the tail of four pairs (spu_slice_seq adds 2 for the t chains of the tail)
   function automatic int rotation(int kind, logic [8:0] index);
     return (kind == 2) ? int'(index[1:0]) : int'(index[0]);
   endfunction

@@ -93,6 +93,15 @@ module spu_slice_seq
     return (value == 2'd2) ? 2'd0 : value + 2'd1;
   endfunction
 
+  // With four pairs the t chains of the last observations go mostly to pairs 0 and 1, whose q
+  // rows are done by then, while pairs 2 and 3 still owe the r rows.
+  function automatic int stream_rotation(int kind, logic [8:0] index, logic [8:0] total);
+    stream_rotation = rotation(kind, index);
+    if (MULTIPLIERS == 4 && kind == 4 && (10'(index) + 10'(TAIL_OBSERVATIONS) >= 10'(total))) begin
+      stream_rotation = stream_rotation + 2;
+    end
+  endfunction
+
   // PRODUCT STATE
   logic [8:0] observations;
   logic       phase_active;
@@ -197,8 +206,8 @@ module spu_slice_seq
   always_comb begin
     for (int m = 0; m < PAIRS; m++) begin
       for (int k = 0; k < KINDS; k++) begin
-        stream_mask[m][k] = chain_mask(m, k, rotation(k, stream_pointer[m][k]));
-        stream_next_mask[m][k] = chain_mask(m, k, rotation(k, stream_pointer[m][k] + 9'd1));
+        stream_mask[m][k] = chain_mask(m, k, stream_rotation(k, stream_pointer[m][k], observations));
+        stream_next_mask[m][k] = chain_mask(m, k, stream_rotation(k, stream_pointer[m][k] + 9'd1, observations));
       end
     end
   end
