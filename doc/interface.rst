@@ -232,8 +232,8 @@ the data.
 
 The rate holds for points of up to 32 observations. A larger point is bounded by its own chain
 instead: the order of the sums keeps pass one at 6 cycles an observation or more, and the point's
-u waits for the whole of pass one. One point of 256 observations alone in a slice takes 3,680
-cycles with four multipliers (1.6 times the rate), 3,433 with three (1.12 times) and 4,949 with
+u waits for the whole of pass one. One point of 256 observations alone in a slice takes 3,655
+cycles with four multipliers (1.58 times the rate), 3,433 with three (1.12 times) and 4,949 with
 two (1.07 times).
 
 Cycles times multipliers may not exceed 40.5 on the sustained workload. The sustained workload is

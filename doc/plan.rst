@@ -112,6 +112,9 @@ with the work:
 - pairs 2 and 3: the three w steps, both r rows and the other t chains
 - the t chains change hands between the two groups on alternate observations
 - u row i of the k-th point of the slice runs on pair (i + k) mod 4
+- the t chains of the last 20 observations of a product (its tail) go mostly to pairs 0 and 1,
+  five products an observation each against four on pairs 2 and 3, since pairs 0 and 1 run out
+  of q rows about 20 observations before pairs 2 and 3 run out of r rows
 
 Every pair then carries nine products an observation and 2.25 a point on average. Three and four
 pairs hold eight point slots, eight staging entries for the w and t chains and four for the q and
@@ -226,9 +229,9 @@ Measured throughput
 The ideal is 36 / ``MULTIPLIERS`` cycles an observation plus 9 / ``MULTIPLIERS`` a point, which is
 12.75 at three pairs and 19.1 at two for points of four observations. About 40 cycles of a
 product lie outside the slices (7 before ``START`` and about 33 from the last update to the first
-S*p beat). With four pairs the pairs that carry the q rows wait at the end of a product for the
-r rows of the last points, and those that carry the w steps and r rows wait at its start for the
-first q rows and u, about 110 cycles a pair in all on a full slice (``runs/slice_schedule.rst``).
+S*p beat). With four pairs the pairs that carry the w steps and r rows wait at the start of a
+product for the first q rows and u, and at its end the tail's shares give most t chains to the
+pairs that carry the q rows, which have no other work left (``runs/slice_schedule.rst``).
 The testbench measures the sustained workload as the interface note defines it, on eight windows
 (``make function-rates``):
 
@@ -237,12 +240,12 @@ multipliers   cycles an observation      times multipliers
 ============  =========================  ==================
 2             19.99 to 20.05             39.98 to 40.11
 3             13.12 to 13.14             39.35 to 39.42
-4             10.09 to 10.15             40.38 to 40.61
+4             9.996 to 10.055            39.98 to 40.22
 ============  =========================  ==================
 
-Two and three pairs meet the limit of 40.5. Four pairs miss it on four of the eight windows, by up
-to 7 cycles of 2,592; no change of their shares, staging or pick order that was tried keeps every
-window under it (``runs/slice_schedule.rst``), so this stays open.
+Every setting meets the limit of 40.5 on these windows. With four pairs, scratch runs of 128 further
+random windows of the same kind took at most 2,584 cycles (40.38), against 2,592
+(``runs/slice_schedule.rst``).
 
 Top level
 ---------

@@ -116,3 +116,6 @@ need a reason from a report, a review or a failing test. Since the freeze:
 - fb1ed47: three pairs take the staging of four (the bench's workload run at MULTIPLIERS = 3,
   40.36 to 41.30 on its windows, and its rate run, 1.617 times the formula for points of one);
   two and four pairs unchanged (``slice_schedule.rst``).
+- 6a940a7: with four pairs the t chains of the last 20 observations of a product go mostly to
+  pairs 0 and 1 (the bench's workload run at MULTIPLIERS = 4, four of eight windows over 40.5,
+  up to 40.61); two and three pairs unchanged in logic (``slice_schedule.rst``).

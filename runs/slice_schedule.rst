@@ -88,6 +88,49 @@ stalls pass one, and a q row that goes first delays the serial w chains. More w 
 let pass one run further ahead and leave a longer tail of pass-two work; fewer starve the middle.
 The schedule at four pairs is therefore left as it was, and the miss stays open.
 
-The listed miss was seen to be handled both ways: ``make function-rates RATE_MISSES=2/workload``
+Tail shares at four pairs (commit 6a940a7)
+------------------------------------------
+
+The probe above, run again on window 1019 in 50-cycle bins, showed the loss in two places: pairs 2
+and 3 stood idle for 54 and 77 of the first 100 cycles, and after pass one ended (cycle 2,400,
+with 24 observations not yet accumulated) pairs 0 and 1 stood idle for 94 of the last 159 cycles
+while pair 3 issued t chains to the end. So the t chains of the last observations of a product
+(its tail) were given mostly to pairs 0 and 1, through a rotation of their own (even observations:
+pair 0 three chains, pair 1 two, pair 2 one; odd: pair 0 two, pair 1 three, pair 3 one), which
+makes 5 products an observation on pairs 0 and 1 and 4 on pairs 2 and 3 there. Each t result
+register then takes the sum of either owner.
+
+Scratch runs on the windows of seeds 1000 to 1031 (product time, mean and highest, and windows over
+2,592), the tail's length read from a plus-argument of a scratch build:
+
+=====================================================  =======  =======  ====
+tail                                                   mean     highest  over
+=====================================================  =======  =======  ====
+none (the schedule before the commit)                  2,584.8  2,599    5
+8 observations                                         2,583.8  2,598    4
+12                                                     2,576.8  2,591    0
+16                                                     2,568.9  2,583    0
+18                                                     2,566.0  2,581    0
+20                                                     2,566.0  2,580    0
+22                                                     2,568.2  2,586    0
+24                                                     2,573.8  2,590    0
+32                                                     2,588.7  2,604    10
+48                                                     2,621.3  2,634    32
+16, all t chains of the tail on pairs 0 and 1          2,580.1  2,594    2
+20, the same                                           2,580.9  2,596    2
+20, pair 2 none and pair 3 one on odd observations     2,578.0  2,589    0
+=====================================================  =======  =======  ====
+
+A longer tail reaches back into pass one, where pairs 0 and 1 still carry the q rows. With a tail
+of 20 (the commit) the windows of seeds 1032 to 1063 took a mean of 2,564.4 cycles and at most
+2,583 (2,585.4 and 2,601, five over, before), seeds 2000 to 2031 2,565.1 and 2,579, and seeds 3000
+to 3031 2,564.7 and 2,584: at most 40.38 on all 128, with every S*p word equal to the model's. The
+bench's eight windows (``make function-rates``) give 2,559 to 2,574 cycles, 39.98 to 40.22, where
+before the commit windows 1, 2, 5 and 7 took 2,593 to 2,599; its rate shapes give 1.139, 1.082,
+1.054 and 1.104 times the formula, and one point of 256 1.585 times. At two and three pairs every
+bench run gives the cycles it gave before.
+
+Before that commit the workload run at four pairs was a listed miss, and the listing was seen to be
+handled both ways: ``make function-rates RATE_MISSES=2/workload``
 (a passing run listed) fails the target on ``2/workload``, and ``make function-rates
 RATE_MISSES=`` (nothing listed) fails it on ``4/workload``.

@@ -20,14 +20,14 @@ Figures name the run or commit that produced them. The slice signs off (SIGNOFF 
 in `runs/slice_rebuild.rst`); the top does not yet. The layout figures come from the slice rebuild
 and top run 26, both laid out before the four-pair schedule changed the slice's netlist (commit
 b2d7c2c), before the stream ports were timed against the neighbours' clock (commit 96674e5) and
-before the ECO's present arrival targets, and before three pairs took the staging of four
-(commit fb1ed47). No layout of the present RTL, constraints and flow has been made yet (see Open).
+before the ECO's present arrival targets, before three pairs took the staging of four
+(commit fb1ed47) and before four pairs took the tail shares (commit 6a940a7). No layout of the present RTL, constraints and flow has been made yet (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
-| cycles per observation x multipliers | at most 40.5 | on eight full windows of 2 to 8 observations a point (from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations): 19.99 to 20.05 x 2 = 39.98 to 40.11 at MULTIPLIERS = 2, the delivered setting; 39.35 to 39.42 at 3; 40.38 to 40.61 at 4, over the limit on four of the eight windows (a listed miss, open) | bench `workload`, `signoff run --only bench` (MULTIPLIERS = 2); `make function-rates` for 2, 3 and 4 |
-| rate formula, five point shapes | within 15% | MULTIPLIERS = 4: 1.140, 1.086, 1.064, 1.115 times the formula for 64 points of 1, 64 of 2, 32 of 8 and 8 of 32 a slice; one point of 256 takes 1.596 times (outside what the formula covers, see the interface note). MULTIPLIERS = 3: 1.094, 1.052, 1.031, 1.038, and 1.116. MULTIPLIERS = 2: 1.141, 1.107, 1.058, 1.067, and 1.073 | `make function-rates` (bench `rates`) |
+| cycles per observation x multipliers | at most 40.5 | on eight full windows of 2 to 8 observations a point (from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations): 19.99 to 20.05 x 2 = 39.98 to 40.11 at MULTIPLIERS = 2, the delivered setting; 39.35 to 39.42 at 3; 39.98 to 40.22 at 4 (at most 40.38 on 128 further random windows in scratch runs, `runs/slice_schedule.rst`) | bench `workload`, `signoff run --only bench` (MULTIPLIERS = 2); `make function-rates` for 2, 3 and 4 |
+| rate formula, five point shapes | within 15% | MULTIPLIERS = 4: 1.139, 1.082, 1.054, 1.104 times the formula for 64 points of 1, 64 of 2, 32 of 8 and 8 of 32 a slice; one point of 256 takes 1.585 times (outside what the formula covers, see the interface note). MULTIPLIERS = 3: 1.094, 1.052, 1.031, 1.038, and 1.116. MULTIPLIERS = 2: 1.141, 1.107, 1.058, 1.067, and 1.073 | `make function-rates` (bench `rates`) |
 | slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,377 at 2 (46,258 before the RTL's last change; 53,254 at 3) | sign-off size, slice rebuild; `runs/slice_sizing.rst` |
 | slice setup, SS / TT / FF | 0 | +34.5 / +130.0 / +177.7 ps | sign-off slack, slice rebuild after its two ECO rounds (`runs/slice_rebuild.rst`, `build/signoff/spu_slice`) |
 | slice hold, SS / TT / FF | 0 | +21.8 / +11.0 / +3.0 ps | sign-off slack, same run |
@@ -36,8 +36,8 @@ before the ECO's present arrival targets, and before three pairs took the stagin
 | slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | 49.9 ps, data slew pass (worst 319.9 ps against 320, at FF) | sign-off clocks and electrical, same run |
 | slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 262.4 to 308.4 ps, SRAM pins 241.5 to 287.9 ps, skew 66.9 ps at SS (slice alone) | `checks/clock_report.tcl` on the rebuilt slice (`build/checks_s9`) |
 | hold buffers, SLVT, utilization | under 10%, at most 28% | 6.30%, 16.6%, 56.5% | `checks/cell_shares.tcl`, rebuilt slice |
-| mutants, all modules / control | 85% / 70% | top 80% / 90% (open: the same six survivors as every run since run 21), slice 86.7% / 95% | `signoff run --only mutants`, each level, at commit b2d7c2c and again in the CI trial at fb1ed47 |
-| line and branch coverage | 90% | slice 99.56% / 99.69%, top 99.70% / 99.80%: the one branch not reached is the sequencer's step over an index at which a pair has no chain of a kind (`spu_slice_seq.sv`, stream pointers), which only the rotations of four pairs use, while the sign-off bench runs MULTIPLIERS = 2 | sign-off coverage, CI trial at commit fb1ed47 |
+| mutants, all modules / control | 85% / 70% | top 80% / 90% (open: the same six survivors as every run since run 21), slice 86.7% / 95% | `signoff run --only mutants`, each level, at commit b2d7c2c, in the CI trial at fb1ed47 and in `make function-slice` and `make function-top` at 6a940a7 |
+| line and branch coverage | 90% | slice 99.56% / 99.69%, top 99.70% / 99.80%: the one branch not reached is the sequencer's step over an index at which a pair has no chain of a kind (`spu_slice_seq.sv`, stream pointers), which only the rotations of four pairs use, while the sign-off bench runs MULTIPLIERS = 2 | sign-off coverage, CI trial at commit fb1ed47, and `make function-slice` and `make function-top` at 6a940a7 (the same figures) |
 | scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
 | top global route | no overflow | 0 edges over, spacing rule on 45 trunk nets; after its repair setup +0.01 ps, hold +9.8 ps (estimated, 10 ps margin) | run 20, `runs/top_run20.rst` |
@@ -59,9 +59,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-test, checks that the committed cases are what the generator writes, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the bench's workload
-and rate runs at MULTIPLIERS = 2, 3 and 4 (`make function-rates`, where the workload at 4 is a
-listed miss: it runs and is reported, and the target fails if it passes while listed or fails on
-anything but the throughput limit), takes the slice through global
+and rate runs at MULTIPLIERS = 2, 3 and 4 (`make function-rates`; a run listed in its
+`RATE_MISSES`, none at present, would count as a miss only when it fails on the throughput limit
+alone, and the target fails if a listed run passes), takes the slice through global
 placement with the floorplan and scan check, and runs `signoff run --early` on the placed slice and
 on the top's netlist. Other targets: `make cases` regenerates `tests/cases/`, and
 `make -f flow/flow.mk` holds the flow steps of both levels. `make signoff` rebuilds both levels
@@ -108,6 +108,12 @@ followed, each with its report:
   and points of one observation took 1.617 times the rate formula (commit fb1ed47,
   `runs/slice_schedule.rst`). Two and four pairs are unchanged, but the source lines move, so
   the layouts are made again from this commit.
+- With four pairs the t chains of the last 20 observations of a product go mostly to pairs 0
+  and 1 (commit 6a940a7), since the workload run at MULTIPLIERS = 4 missed 40.5 on four of its
+  eight windows (up to 40.61) and 5 of 32 further random windows. Its eight windows now give
+  39.98 to 40.22 and 128 further windows at most 40.38 (`runs/slice_schedule.rst`). Two and three
+  pairs are unchanged in logic, but the slice's source lines move, so both levels are laid out
+  from this commit.
 
 ## Limits of the design
 
@@ -119,12 +125,6 @@ followed, each with its report:
 
 ## Open
 
-- At MULTIPLIERS = 4 the sustained workload misses 40.5 on four of the bench's eight windows
-  (40.52 to 40.61, up to 7 cycles over 2,592). The pairs that carry the q rows wait at the end of
-  a product and those that carry the w steps and r rows wait at its start, about 110 cycles a
-  pair on a full slice; none of the share, staging and pick-order changes tried keeps every
-  window under the limit (`runs/slice_schedule.rst`). `make function-rates` runs it as a listed
-  miss. The delivered setting, MULTIPLIERS = 2, and 3 meet the limit.
 - Both levels are to be laid out again with the four-pair RTL, the port timing against the
   neighbours' clock and the present flow, and signed off. The slice build at commit 6dc3a58
   reached its second ECO round and was lost with its machine (`runs/slice_four_pair_build.rst`);
