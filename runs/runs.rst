@@ -118,4 +118,5 @@ need a reason from a report, a review or a failing test. Since the freeze:
   two and four pairs unchanged (``slice_schedule.rst``).
 - 6a940a7: with four pairs the t chains of the last 20 observations of a product go mostly to
   pairs 0 and 1 (the bench's workload run at MULTIPLIERS = 4, four of eight windows over 40.5,
-  up to 40.61); two and three pairs unchanged in logic (``slice_schedule.rst``).
+  up to 40.61); at two and three pairs its conditions are constants that switch it off
+  (``slice_schedule.rst``).

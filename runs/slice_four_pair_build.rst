@@ -46,3 +46,33 @@ started at 00:30 on 2026-12-29, the flow pinned to eight cores (the stage stamps
 Beside it, on seven other cores, the slice's abstract was written from its placed database and
 the top's synthesis (done 00:57) and placement (done 01:19; its detailed placement report counts 41,198 cells) ran as
 the stages of ``build-top`` do; the top's clock tree waits for the routed slice's views.
+
+Build at commit 457ec17 (stopped)
+---------------------------------
+
+The same command on a new machine, on a clean clone at commit 457ec17 (the slice's stages at 14
+threads), started at 14:31 on 2026-12-29. Placement ended at 14:42 and the clock tree at 14:45.
+Its detailed route was killed by the kernel's out-of-memory handler at about 15:02, while six
+scratch Verilator builds of schedule variants ran beside it (about 5.4 GB each); it was started
+again at 15:59 and stopped at 16:25, when the four-pair tail shares changed the slice's RTL
+(commit 6a940a7). Nothing of it is kept. Since then no more than one Verilator build runs beside a
+detailed route.
+
+Build at commit 6a940a7
+-----------------------
+
+The same command on a clean clone at commit 6a940a7 (the four-pair tail shares, whose
+conditions are constant at MULTIPLIERS = 2; no equivalence proof against fb1ed47 was run, and
+the source lines in the netlist differ), started at
+16:34 on 2026-12-29, at 14 threads (the stage stamps give the times):
+
+- synthesis done at 16:37, placement at 16:45, clock tree at 16:48;
+- global route: no overflow (26.94% of the routing resource used), 654,183 um; its repair
+  resized 5 cells for setup (worst endpoint then +3.2 ps, margin 0) and inserted 1,206 hold
+  buffers (hold +5.0 ps, margin 5 ps, from 951 endpoints);
+- detailed route started at about 17:02: its first pass ended with 24,850 violations after
+  about 14 minutes (peak about 21 GB).
+
+Beside it the slice's abstract was written from its placed database, and the top's synthesis
+(done 16:48) and placement (done 17:01; its detailed placement counts 41,279 cells) ran as the
+stages of ``build-top`` do; the top's clock tree waits for the routed slice's views.

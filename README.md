@@ -111,9 +111,10 @@ followed, each with its report:
 - With four pairs the t chains of the last 20 observations of a product go mostly to pairs 0
   and 1 (commit 6a940a7), since the workload run at MULTIPLIERS = 4 missed 40.5 on four of its
   eight windows (up to 40.61) and 5 of 32 further random windows. Its eight windows now give
-  39.98 to 40.22 and 128 further windows at most 40.38 (`runs/slice_schedule.rst`). Two and three
-  pairs are unchanged in logic, but the slice's source lines move, so both levels are laid out
-  from this commit.
+  39.98 to 40.22 and 128 further windows at most 40.38 (`runs/slice_schedule.rst`). At two and
+  three pairs the change's conditions are constants that switch it off, and every bench run gives
+  the cycles it gave before (no equivalence proof was run); the slice's source lines move, so
+  both levels are laid out from this commit.
 
 ## Limits of the design
 
@@ -125,12 +126,13 @@ followed, each with its report:
 
 ## Open
 
-- Both levels are to be laid out again with the four-pair RTL, the port timing against the
+- Both levels are to be laid out again with the present RTL, the port timing against the
   neighbours' clock and the present flow, and signed off. The slice build at commit 6dc3a58
-  reached its second ECO round and was lost with its machine (`runs/slice_four_pair_build.rst`);
-  a build from synthesis at commit fb1ed47 was started on a clean clone (see that record for how
-  far it went). The earlier attempt on the old RTL is in `runs/slice_rebuild_partial_eco.rst`.
-  The figures below are those of the earlier layouts.
+  reached its second ECO round and was lost with its machine, and the builds at fb1ed47 and
+  457ec17 were stopped in the slice's detailed route; a build from synthesis at commit 6a940a7
+  was started on a clean clone (`runs/slice_four_pair_build.rst`, which says how far each went).
+  The earlier attempt on the old RTL is in `runs/slice_rebuild_partial_eco.rst`. The figures
+  below are those of the earlier layouts.
 - The slice signed off on the earlier RTL: its rebuild from the committed RTL and flow on a clean
   clone ended SIGNOFF PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
   the limit) pass with little room.
