@@ -71,7 +71,18 @@ the source lines in the netlist differ), started at
   resized 5 cells for setup (worst endpoint then +3.2 ps, margin 0) and inserted 1,206 hold
   buffers (hold +5.0 ps, margin 5 ps, from 951 endpoints);
 - detailed route started at about 17:02: its first pass ended with 24,850 violations after
-  about 14 minutes (peak about 21 GB).
+  about 14 minutes, its second with 4,367, and it ended with 0 violations at 17:53 (55 minutes,
+  peak 27.5 GB); finish and GDS done at 17:56;
+- first ECO round (variant ``eco1``, 17:56 to 19:12): before it, with the flow's extraction,
+  setup +32.58 ps at SS, +139.96 at TT, +185.58 at FF, hold +15.23, +6.22 and -8.96 ps; clock-pin
+  slew at TT 99.78 ps with 40 pins over 60 ps, after splitting 16 leaves 47.62 ps and none over;
+  repair_design added 3 buffers on 2 nets and 340 hold buffers gave hold +19.39 / +9.91 / +4.00
+  ps in its estimate. 9,376 nets changed and 9,019 wires were taken out; the partial route went
+  from 26,949 violations in its first pass to 0 in its eighth, without stopping on DRT-1231;
+- second ECO round (variant ``eco``, from 19:12): the first round's routed and extracted result
+  reads setup +32.20 ps at SS, +141.73 at TT, +187.10 at FF, hold +18.05, +7.74 and -1.72 ps, and
+  clock-pin slew 50.73 ps at TT; 394 hold buffers with the 6 ps margin gave hold +20.43 / +12.01 /
+  +6.01 ps in its estimate, and 9,637 nets changed (8,849 wires taken out) for its partial route.
 
 Beside it the slice's abstract was written from its placed database, and the top's synthesis
 (done 16:48) and placement (done 17:01; its detailed placement counts 41,279 cells) ran as the
