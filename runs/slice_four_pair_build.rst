@@ -82,7 +82,12 @@ the source lines in the netlist differ), started at
 - second ECO round (variant ``eco``, from 19:12): the first round's routed and extracted result
   reads setup +32.20 ps at SS, +141.73 at TT, +187.10 at FF, hold +18.05, +7.74 and -1.72 ps, and
   clock-pin slew 50.73 ps at TT; 394 hold buffers with the 6 ps margin gave hold +20.43 / +12.01 /
-  +6.01 ps in its estimate, and 9,637 nets changed (8,849 wires taken out) for its partial route.
+  +6.01 ps in its estimate, and 9,637 nets changed (8,849 wires taken out) for its partial route,
+  whose first pass ended with 24,118 violations at about 19:50. The session's time ran out
+  before the round ended; the build stops with the session. Its stamps (synthesis to the first
+  ECO round) stay only if the machine is kept, and the next ``make`` starts again at the
+  second round. The slice's views, the top's clock tree and later stages and sign-off have not
+  been run on this RTL.
 
 Beside it the slice's abstract was written from its placed database, and the top's synthesis
 (done 16:48) and placement (done 17:01; its detailed placement counts 41,279 cells) ran as the
