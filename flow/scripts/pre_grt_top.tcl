@@ -6,9 +6,14 @@ source $::env(FLOW_SCRIPTS)/top_legalize.tcl
 # buses past the stations and reach no cell pin, so those layers keep 85% of
 # their tracks; M2 and M3, where the cells' pins are reached, keep the quarter.
 # With the quarter everywhere, layer assignment overflowed 1,761 M6 edges along
-# the margins.
+# the margins. At 15% on M4 to M7, the placement at commit 6a940a7 (whose port
+# constraints and repairs differ from the earlier runs') left 1,449 M6 edges
+# overflowing after layer assignment and a few margin cells under slice 0 in the
+# router's 2D grid, and the incremental route after repair stopped on GRT-0116;
+# the router asked for 4%. At 10% on M4 to M7 (and, tried alongside, 15% on M4
+# and M5 with 5% on M6 and M7) the same placement routes with no overflow.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # CLOCK RULES
 # The tree builder gives its upper nets a rule of double spacing. With the
