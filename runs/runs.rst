@@ -90,6 +90,9 @@ round, hold only             (FAIL)                                             
 slice global route  fb1ed47  global route   +5.0 (flow)    0         +5.0       0       n/a  917 hold        ``slice_four_pair_build.rst``
 (staging of four                                                     (flow)                    buffers
 at three pairs)
+slice build,        6a940a7  sign-off       +32.2          0         +2.7 FF    0       0    6.51% hold      ``slice_four_pair_build.rst``
+four-pair tail               (PASS)                                                          buffers
+shares
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

@@ -1,19 +1,19 @@
 name,figure,value
-spu_slice,bench_cycles_per_observation,19.78
+spu_slice,bench_cycles_per_observation,20.05
 spu_slice,bench_multipliers,2
-spu_slice,cell_area_um2,8300.77
+spu_slice,cell_area_um2,8381.98
 spu_slice,core_area_um2,34801.6
 spu_slice,die_area_um2,36432.7
 spu_slice,excepted_endpoints,148
 spu_slice,exceptions,6
-spu_slice,hold_slack_ns,0.003039
+spu_slice,hold_slack_ns,0.002706
 spu_slice,max_delays_ns,11.0667
 spu_slice,period_ns,1.06667
-spu_slice,power_mw,76.9654
-spu_slice,setup_slack_ns,0.034524
-spu_slice,synth_cells,46377
+spu_slice,power_mw,77.1762
+spu_slice,setup_slack_ns,0.032244
+spu_slice,synth_cells,46945
 spu_slice,timed_endpoints,43108
-spu_slice,wire_length_um,557951
+spu_slice,wire_length_um,555398
 spu_top,bench_cycles_per_observation,19.78
 spu_top,bench_multipliers,2
 spu_top,cell_area_um2,8320.6

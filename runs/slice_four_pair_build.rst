@@ -83,12 +83,79 @@ the source lines in the netlist differ), started at
   reads setup +32.20 ps at SS, +141.73 at TT, +187.10 at FF, hold +18.05, +7.74 and -1.72 ps, and
   clock-pin slew 50.73 ps at TT; 394 hold buffers with the 6 ps margin gave hold +20.43 / +12.01 /
   +6.01 ps in its estimate, and 9,637 nets changed (8,849 wires taken out) for its partial route,
-  whose first pass ended with 24,118 violations at about 19:50. The session's time ran out
-  before the round ended; the build stops with the session. Its stamps (synthesis to the first
-  ECO round) stay only if the machine is kept, and the next ``make`` starts again at the
-  second round. The slice's views, the top's clock tree and later stages and sign-off have not
-  been run on this RTL.
+  whose first pass ended with 24,118 violations at about 19:50. That session ended before the
+  round did. The machine was kept, and the next session ran ``make -f flow/flow.mk
+  build-slice-views`` again on the same clone at 20:46: the stamps up to the first round held,
+  and the second round ran again from its start; its partial route ended with 0 violations
+  (24,118 in the first pass, then 1,793, 118, 14, 3 and 0) and the round was done at 22:20;
+- views (one corner a session, written without a driving cell on the inputs): done at 22:43.
+  Their LEF is byte for byte the abstract's from the placed slice, so the top's placement stood.
+
+Sign-off of the slice
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/spu_slice.toml -j 6 --out build/signoff/spu_slice --record`` on the clean
+clone (22:21 to about 23:09; ``runs/signoff.csv`` holds its record)::
+
+    SIGNOFF PASS spu_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    goals, faults, record
+
+``lock`` is not applicable there because the clone has no locked limits beside it. Its figures:
+
+=====================================  ================================================
+figure                                 sign-off of the slice at 6a940a7
+=====================================  ================================================
+setup, SS / TT / FF (func)             +32.2 / +140.9 / +186.6 ps
+hold, SS / TT / FF (func and shift)    +20.8 / +11.2 / +2.7 ps
+clock latency, skew, port skew (SS)    250.9 ps mean, 65.7 ps, 44.1 ps of 53.3
+clock-pin slew at TT                   52.5 ps of 60
+data slew, capacitance                 worst 300.2 ps of 320 (SS), 19.4 fF of 23.0 (FF)
+IR drop, VDD / VSS                     0.69% / 0.69%
+cells after synthesis                  46,945
+cell area, wire length, power (TT)     8,382 um2, 555,398 um, 77.2 mW
+mutants, all / control                 26 of 30 (86.7%), 19 of 20 (95%)
+line / branch coverage                 99.56% / 99.70%
+bench cycles an observation (M = 2)    20.05
+drc                                    0 violations on 76 of 380 windows
+=====================================  ================================================
+
+Own checks on the slice (the slice's parts of ``checks/checks.mk``, run one by one at 3 threads
+beside the top's stages, logs in ``build/checks``), all PASS:
+
+- clock report: at SS flops 247.2 to 319.7 ps, SRAM clock pins 237.1 to 265.7 ps, skew 82.5 ps,
+  ``ring_clk`` 124.7 to 126.5 ps; at FF 167.0 to 236.8 ps, skew 69.8 ps;
+- cell shares: hold buffers 6.51% of the cell area, SLVT 17.09% of the cells, utilization
+  56.70%;
+- clock slew: the SDC sets no clock-path slew limit, so nothing is measured (both modes, SS
+  and FF);
+- scan shift: 13 chains (51 ring flops, 824 or 825 core) shift their full length;
+- reset X check on the synthesized and the final netlist: controls known after reset.
 
 Beside it the slice's abstract was written from its placed database, and the top's synthesis
 (done 16:48) and placement (done 17:01; its detailed placement counts 41,279 cells) ran as the
 stages of ``build-top`` do; the top's clock tree waits for the routed slice's views.
+
+The top at 6a940a7
+------------------
+
+``make -f flow/flow.mk handoff`` on the same clone from 22:44: the top's clock tree was built
+on the slice's WC view, and its global route (``5_1_grt.log``) stopped at about 23:00 on
+GRT-0116: the first route, with congestion allowed, left 1,453 overflowing edges (1,449 on M6,
+after layer assignment) and the incremental route after repair_design (61 buffers) failed.
+Reading the router's reports:
+
+- Its fifth overflow iteration listed 652 cells of one 2-pin net, ``net34921``, a repeater hop
+  of the ring's last ``ring_valid`` net (from slice 7's ``ring_out_valid`` along the north
+  margin to the ring's end at the west edge). The placement's repair had put the hop's two
+  buffers at (340.7, 407.2) and (280.4, 22.4) um, on opposite margins and over slice column 1,
+  whose span has no vertical channel. By the tenth iteration the net had found a way, and no
+  other net of the top has its pins on both sides of a slice with no channel between them
+  (a scratch scan of all nets on the tree's database).
+- The 2D grid then kept four margin cells under slice 0 (x = 137.4 um, y = 16 to 23 um) one
+  track over, and layer assignment put the M6 overflow on top; the router warned that the
+  adjustment of 15% should come down to 4%.
+
+Two scratch global routes on the tree's database (6 threads each, the first route only):
+85% kept on M4 and M5 with 95% on M6 and M7, and 90% on M4 to M7; both ended with no overflow
+(the second: 14.05% of the resource used). Commit 7b2f3a8 keeps 90% on M4 to M7, and the top's
+route stage ran again from the tree at 23:43.

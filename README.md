@@ -16,29 +16,30 @@ review findings and the test or run that covers each.
 
 ## Targets and results
 
-Figures name the run or commit that produced them. The slice signs off (SIGNOFF PASS on the rebuild
-in `runs/slice_rebuild.rst`); the top does not yet. The layout figures come from the slice rebuild
-and top run 26, both laid out before the four-pair schedule changed the slice's netlist (commit
-b2d7c2c), before the stream ports were timed against the neighbours' clock (commit 96674e5) and
-before the ECO's present arrival targets, before three pairs took the staging of four
-(commit fb1ed47) and before four pairs took the tail shares (commit 6a940a7). No layout of the present RTL, constraints and flow has been made yet (see Open).
+Figures name the run or commit that produced them. The slice signs off: SIGNOFF PASS on its
+layout at commit 6a940a7, the present RTL (`runs/slice_four_pair_build.rst`). The top does not
+yet: its layout at 6a940a7 on that slice is under way (see Open), and the top's figures below
+still come from run 26, laid out before the four-pair schedule changed the slice's netlist
+(commit b2d7c2c), before the stream ports were timed against the neighbours' clock (commit
+96674e5) and before the ECO's present arrival targets, before three pairs took the staging of four
+(commit fb1ed47) and before four pairs took the tail shares (commit 6a940a7).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | bench, 12 runs bit-exact against the model | all pass | all pass, both levels | sign-off bench, routed slice run (`runs/slice_first_route.rst`) |
 | cycles per observation x multipliers | at most 40.5 | on eight full windows of 2 to 8 observations a point (from the `p_tlast` transfer to the first `sp_tvalid`, over the busiest slice's observations): 19.99 to 20.05 x 2 = 39.98 to 40.11 at MULTIPLIERS = 2, the delivered setting; 39.35 to 39.42 at 3; 39.98 to 40.22 at 4 (at most 40.38 on 128 further random windows in scratch runs, `runs/slice_schedule.rst`) | bench `workload`, `signoff run --only bench` (MULTIPLIERS = 2); `make function-rates` for 2, 3 and 4 |
 | rate formula, five point shapes | within 15% | MULTIPLIERS = 4: 1.139, 1.082, 1.054, 1.104 times the formula for 64 points of 1, 64 of 2, 32 of 8 and 8 of 32 a slice; one point of 256 takes 1.585 times (outside what the formula covers, see the interface note). MULTIPLIERS = 3: 1.094, 1.052, 1.031, 1.038, and 1.116. MULTIPLIERS = 2: 1.141, 1.107, 1.058, 1.067, and 1.073 | `make function-rates` (bench `rates`) |
-| slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,377 at 2 (46,258 before the RTL's last change; 53,254 at 3) | sign-off size, slice rebuild; `runs/slice_sizing.rst` |
-| slice setup, SS / TT / FF | 0 | +34.5 / +130.0 / +177.7 ps | sign-off slack, slice rebuild after its two ECO rounds (`runs/slice_rebuild.rst`, `build/signoff/spu_slice`) |
-| slice hold, SS / TT / FF | 0 | +21.8 / +11.0 / +3.0 ps | sign-off slack, same run |
+| slice cells (plan about 26,000) | nearest with MULTIPLIERS 2 to 4 | 46,945 at 2 (46,377 before the four-pair tail shares; 53,254 at 3) | sign-off size, slice build at 6a940a7; `runs/slice_sizing.rst` |
+| slice setup, SS / TT / FF | 0 | +32.2 / +140.9 / +186.6 ps | sign-off slack, slice build at 6a940a7 after its two ECO rounds (`runs/slice_four_pair_build.rst`, `build/signoff/spu_slice` on the clean clone) |
+| slice hold, SS / TT / FF | 0 | +20.8 / +11.2 / +2.7 ps | sign-off slack, same run |
 | slice routing, DRC, LVS | clean | 0 router violations, drc (76 of 380 windows) and lvs pass | sign-off, same run |
-| slice IR drop | 1% (slice share) | 0.92% VDD, 0.67% VSS (1.35% before the macro straps) | sign-off ir, same run |
-| slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | 49.9 ps, data slew pass (worst 319.9 ps against 320, at FF) | sign-off clocks and electrical, same run |
-| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 262.4 to 308.4 ps, SRAM pins 241.5 to 287.9 ps, skew 66.9 ps at SS (slice alone) | `checks/clock_report.tcl` on the rebuilt slice (`build/checks_s9`) |
-| hold buffers, SLVT, utilization | under 10%, at most 28% | 6.30%, 16.6%, 56.5% | `checks/cell_shares.tcl`, rebuilt slice |
+| slice IR drop | 1% (slice share) | 0.69% VDD, 0.69% VSS | sign-off ir, same run |
+| slice clock-pin slew at TT, data slew | 60 ps, Liberty limits | 52.5 ps, data slew pass (worst 300.2 ps against 320, at SS) | sign-off clocks and electrical, same run |
+| slice insertion, skew (plan 300 ps, 60 ps) | 600 ps, 100 ps over both levels | flops 247.2 to 319.7 ps, SRAM pins 237.1 to 265.7 ps, skew 82.5 ps at SS; 69.8 ps at FF (slice alone) | `checks/clock_report.tcl` on the slice build at 6a940a7 |
+| hold buffers, SLVT, utilization | under 10%, at most 28% | 6.51%, 17.09%, 56.70% | `checks/cell_shares.tcl`, same build |
 | mutants, all modules / control | 85% / 70% | top 80% / 90% (open: the same six survivors as every run since run 21), slice 86.7% / 95% | `signoff run --only mutants`, each level, at commit b2d7c2c, in the CI trial at fb1ed47 and in `make function-slice` and `make function-top` at 6a940a7 |
 | line and branch coverage | 90% | slice 99.56% / 99.69%, top 99.70% / 99.80%: the one branch not reached is the sequencer's step over an index at which a pair has no chain of a kind (`spu_slice_seq.sv`, stream pointers), which only the rotations of four pairs use, while the sign-off bench runs MULTIPLIERS = 2 | sign-off coverage, CI trial at commit fb1ed47, and `make function-slice` and `make function-top` at 6a940a7 (the same figures) |
-| scan chains, at most 1,000 flops | 13 a slice | 51 ring, 825 or 826 core, all shift; all 106 top chains shift through the port gates | `checks/scan_shift.py`, rebuilt slice and run 20 |
+| scan chains, at most 1,000 flops | 13 a slice | slice build at 6a940a7: 51 ring, 824 or 825 core, all 13 shift; run 20: all 106 top chains shift through the port gates | `checks/scan_shift.py` on the slice build at 6a940a7 and on run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
 | top global route | no overflow | 0 edges over, spacing rule on 45 trunk nets; after its repair setup +0.01 ps, hold +9.8 ps (estimated, 10 ps margin) | run 20, `runs/top_run20.rst` |
 | top routing, DRC, LVS | clean | run 26: 0 router violations after the fourth ECO round (the third and fourth rounds' routes each went on in a session of their own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,348 markers on 58 SRAM instances; all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in) | sign-off (`build/signoff/spu_top`, clean clone), run 26 (`runs/top_run26.rst`) |
@@ -126,16 +127,16 @@ followed, each with its report:
 
 ## Open
 
-- Both levels are to be laid out again with the present RTL, the port timing against the
-  neighbours' clock and the present flow, and signed off. The slice build at commit 6dc3a58
-  reached its second ECO round and was lost with its machine, and the builds at fb1ed47 and
-  457ec17 were stopped in the slice's detailed route; a build from synthesis at commit 6a940a7
-  was started on a clean clone (`runs/slice_four_pair_build.rst`, which says how far each went).
-  The earlier attempt on the old RTL is in `runs/slice_rebuild_partial_eco.rst`. The figures
-  below are those of the earlier layouts.
-- The slice signed off on the earlier RTL: its rebuild from the committed RTL and flow on a clean
-  clone ended SIGNOFF PASS (`runs/slice_rebuild.rst`). Its hold at FF (+3.0 ps) and its worst data slew (0.1 ps under
-  the limit) pass with little room.
+- The slice is laid out with the present RTL (commit 6a940a7) and signs off: `signoff run
+  signoff/spu_slice.toml --record` on the clean clone ended `SIGNOFF PASS spu_slice: 26 passed`
+  (`runs/slice_four_pair_build.rst`, `runs/signoff.csv`); its hold at FF (+2.7 ps) passes with
+  little room. The own checks on it (clock report at SS and FF, cell shares, clock slew, scan
+  shift, reset X check on its synthesized and final netlists) pass.
+- The top is to be laid out again on that slice with the port timing against the neighbours'
+  clock and the present flow, and signed off. Its synthesis, placement and clock tree at
+  6a940a7 are done; its global route and later stages are under way
+  (`runs/slice_four_pair_build.rst` says how far they went). The top's figures below are those
+  of run 26, on the earlier slice.
 - The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
   run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
   signoff/spu_top.toml --record`, clean clone): `SIGNOFF FAIL spu_top: 24 passed; failed: slack, electrical; open: mutants, drc`; the record was written by the run (`runs/signoff.csv`). The misses are in
