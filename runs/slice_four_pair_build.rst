@@ -88,7 +88,7 @@ the source lines in the netlist differ), started at
   build-slice-views`` again on the same clone at 20:46: the stamps up to the first round held,
   and the second round ran again from its start; its partial route ended with 0 violations
   (24,118 in the first pass, then 1,793, 118, 14, 3 and 0) and the round was done at 22:20;
-- views (one corner a session, written without a driving cell on the inputs): done at 22:43.
+- views (one corner a session, written without a driving cell on the inputs): done at 22:24.
   Their LEF is byte for byte the abstract's from the placed slice, so the top's placement stood.
 
 Sign-off of the slice
@@ -139,7 +139,7 @@ The top at 6a940a7
 ------------------
 
 ``make -f flow/flow.mk handoff`` on the same clone from 22:44: the top's clock tree was built
-on the slice's WC view, and its global route (``5_1_grt.log``) stopped at about 23:00 on
+on the slice's WC view (done at 22:52), and its global route (``5_1_grt.log``) stopped at about 23:00 on
 GRT-0116: the first route, with congestion allowed, left 1,453 overflowing edges (1,449 on M6,
 after layer assignment) and the incremental route after repair_design (61 buffers) failed.
 Reading the router's reports:
@@ -159,3 +159,29 @@ Two scratch global routes on the tree's database (6 threads each, the first rout
 85% kept on M4 and M5 with 95% on M6 and M7, and 90% on M4 to M7; both ended with no overflow
 (the second: 14.05% of the resource used). Commit 7b2f3a8 keeps 90% on M4 to M7, and the top's
 route stage ran again from the tree at 23:43.
+
+The rerun at commit 7b2f3a8 (stage stamps give the times):
+
+- global route (``5_1_grt.log``): no overflow (14.05% of the resource used), 1,209,586 um;
+  repair_design then inserted 61 buffers, and repair_timing at global route mended 97 setup
+  endpoints (90 buffers, 50 cells resized; worst then +0.005 ps) and 730 hold endpoints, most
+  of them ``jac_ingress`` input registers, with 254 hold buffers (hold +10.0 ps, margin 10 ps);
+  the incremental routes after both repairs had no overflow; done at 23:57;
+- detailed route (``5_2_route.log``): 17,133 violations after the first pass, 2,239, 1,650,
+  then 0; 37.6 minutes at 14 threads, peak 24.0 GB, done at 00:35; finish and GDS done at 00:42;
+- first ECO round (variant ``eco1``, from 00:42), the routed top with the flow's
+  extraction before its edits::
+
+      top_eco: before SS setup -81.71 ps, hold -32.25 ps
+      top_eco: before TT setup 32.27 ps, hold -36.58 ps
+      top_eco: before FF setup 73.18 ps, hold -62.73 ps
+      top_eco: before clock pin slew at TT 72.83 ps (u_red_station1/out_data[10]$_DFF_P_/CLK), 12 pins over 60 ps
+      top_eco: before 393 slew or capacitance violations
+
+  Four leaves split; the slices' clock pins moved from 232.2 to 253.5 ps to 260.7 to 268.3 ps
+  (SS), their ring clock pins from 239.7 to 256.1 ps to 356.6 to 370.5 ps; the 36 register
+  branches' means went from 502.7 to 607.6 ps to 487.6 to 586.0 ps at SS (8 delay cells out,
+  147 buffers in); after the slew, setup and hold repairs its estimate read setup +3.37 ps
+  at SS, hold +31.21 / +24.12 / +20.00 ps at SS / TT / FF and clock-pin slew 54.32 ps, with
+  7,766 cells new, moved or resized, 43,538 nets to route and 36,133 wires taken out; its
+  partial route's first pass ended with 40,232 violations at about 01:24.

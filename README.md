@@ -41,7 +41,7 @@ still come from run 26, laid out before the four-pair schedule changed the slice
 | line and branch coverage | 90% | slice 99.56% / 99.69%, top 99.70% / 99.80%: the one branch not reached is the sequencer's step over an index at which a pair has no chain of a kind (`spu_slice_seq.sv`, stream pointers), which only the rotations of four pairs use, while the sign-off bench runs MULTIPLIERS = 2 | sign-off coverage, CI trial at commit fb1ed47, and `make function-slice` and `make function-top` at 6a940a7 (the same figures) |
 | scan chains, at most 1,000 flops | 13 a slice | slice build at 6a940a7: 51 ring, 824 or 825 core, all 13 shift; run 20: all 106 top chains shift through the port gates | `checks/scan_shift.py` on the slice build at 6a940a7 and on run 20 |
 | top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
-| top global route | no overflow | 0 edges over, spacing rule on 45 trunk nets; after its repair setup +0.01 ps, hold +9.8 ps (estimated, 10 ps margin) | run 20, `runs/top_run20.rst` |
+| top global route | no overflow | 0 edges over (14.05% of the resource), spacing rule on 45 trunk nets; after its repair setup +0.005 ps, hold +10.0 ps (estimated, 10 ps margin) | top build at 6a940a7 with commit 7b2f3a8 (`runs/slice_four_pair_build.rst`); run 20 the same (`runs/top_run20.rst`) |
 | top routing, DRC, LVS | clean | run 26: 0 router violations after the fourth ECO round (the third and fourth rounds' routes each went on in a session of their own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,348 markers on 58 SRAM instances; all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in) | sign-off (`build/signoff/spu_top`, clean clone), run 26 (`runs/top_run26.rst`) |
 | top setup / hold | 0 | run 26: sign-off setup passes at SS, TT and FF in both modes (+19.0 ps at SS); hold misses at FF by 3.9 ps on two paths from reduction stations 1 and 5 into the reduction tree (open; SS +1.9, TT +2.4 ps); slew misses at one pin, `u_fill_station_south0/out_data[95]$_DFF_P_/D`, 347.7 ps at SS (open); capacitance and clock-pin slew pass. The third round alone missed hold by 13.0 ps at SS. Run 25 passed slack and slew (setup +16.5, hold +8.3 ps at FF). Sign-off times the slices by their Liberty view | sign-off, run 26 (`build/signoff/spu_top`, `runs/top_run26.rst`); run 25 in `runs/top_run24.rst` |
 | top IR drop | 2% | run 26: VSS 1.83% (12.8 mV): met, with the M9 centre straps (runs 23 to 25 the same; runs 20 and 21: VSS 2.08%); run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 26 (`runs/top_run26.rst`), runs 25, 23, 21, 20 and 14 |
@@ -133,10 +133,12 @@ followed, each with its report:
   little room. The own checks on it (clock report at SS and FF, cell shares, clock slew, scan
   shift, reset X check on its synthesized and final netlists) pass.
 - The top is to be laid out again on that slice with the port timing against the neighbours'
-  clock and the present flow, and signed off. Its synthesis, placement and clock tree at
-  6a940a7 are done; its global route and later stages are under way
-  (`runs/slice_four_pair_build.rst` says how far they went). The top's figures below are those
-  of run 26, on the earlier slice.
+  clock and the present flow, and signed off. At 6a940a7 its synthesis, placement, clock tree,
+  global route (no overflow once commit 7b2f3a8 left the router 90% of M4 to M7), detailed
+  route (0 violations) and finish are done, and its first of four ECO rounds was under way;
+  the other rounds, the top's views, the hand-off, the top's sign-off and the own checks that
+  read the top are not done (`runs/slice_four_pair_build.rst` says how far each went). The
+  top's figures below are those of run 26, on the earlier slice.
 - The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
   run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
   signoff/spu_top.toml --record`, clean clone): `SIGNOFF FAIL spu_top: 24 passed; failed: slack, electrical; open: mutants, drc`; the record was written by the run (`runs/signoff.csv`). The misses are in
