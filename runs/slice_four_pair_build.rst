@@ -184,4 +184,20 @@ The rerun at commit 7b2f3a8 (stage stamps give the times):
   147 buffers in); after the slew, setup and hold repairs its estimate read setup +3.37 ps
   at SS, hold +31.21 / +24.12 / +20.00 ps at SS / TT / FF and clock-pin slew 54.32 ps, with
   7,766 cells new, moved or resized, 43,538 nets to route and 36,133 wires taken out; its
-  partial route's first pass ended with 40,232 violations at about 01:24.
+  partial route's first pass ended with 40,232 violations at about 01:24. Its second pass
+  (1,997) stopped on DRT-1231 (``u_reduce_tree/g_pair[0].u_add/near_diff_q[21]$_DFF_P_/D``);
+  the route went on in a session of its own (``6_0_eco_route1.log``, 40,189 violations in its
+  first pass) to 0, and the round was done at 02:20;
+- second ECO round (variant ``eco2``, from 02:20), the first round's routed result with the
+  flow's extraction before its edits::
+
+      top_eco: before SS setup -33.55 ps, hold 7.54 ps
+      top_eco: before TT setup 84.47 ps, hold 10.25 ps
+      top_eco: before FF setup 122.11 ps, hold -13.40 ps
+      top_eco: before clock pin slew at TT 75.28 ps (u_red_station3/out_data[21]$_DFF_P_/CLK), 4 pins over 60 ps
+      top_eco: before 66 slew or capacitance violations
+
+  The first round's estimate had read setup +3.37 ps at SS before its route; its new and
+  rerouted nets lost 37 ps at SS once routed, as on run 18. The session ended while this round
+  ran; the third and fourth rounds, the top's views, the hand-off, the top's sign-off and the
+  own checks that read the top have not been run on this slice.
