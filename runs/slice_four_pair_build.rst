@@ -198,6 +198,19 @@ The rerun at commit 7b2f3a8 (stage stamps give the times):
       top_eco: before 66 slew or capacitance violations
 
   The first round's estimate had read setup +3.37 ps at SS before its route; its new and
-  rerouted nets lost 37 ps at SS once routed, as on run 18. The session ended while this round
-  ran; the third and fourth rounds, the top's views, the hand-off, the top's sign-off and the
-  own checks that read the top have not been run on this slice.
+  rerouted nets lost 37 ps at SS once routed, as on run 18. The round's estimate after its
+  repairs read setup +15.18 ps at SS, hold +23.31 / +14.88 / +10.05 ps and clock-pin slew
+  53.94 ps; 252 cells new, moved or resized and 3,550 nets to route, which routed to 0
+  violations without stopping; the round was done at 03:07;
+- third ECO round (variant ``eco3``, from 03:07), the second round's routed result with the
+  flow's extraction before its edits::
+
+      top_eco: before SS setup 8.54 ps, hold 23.01 ps
+      top_eco: before TT setup 94.87 ps, hold 9.92 ps
+      top_eco: before FF setup 139.17 ps, hold -2.73 ps
+      top_eco: before clock pin slew at TT 55.47 ps (u_red_station5/out_data[0]$_DFF_P_/CLK), 0 pins over 60 ps
+      top_eco: before 6 slew or capacitance violations
+
+  The session ended while this round ran; the third and fourth rounds, the top's views, the
+  hand-off, the top's sign-off and the own checks that read the top have not been run on this
+  slice. With the machine kept, the next ``make`` starts again at the third round.

@@ -135,7 +135,7 @@ followed, each with its report:
 - The top is to be laid out again on that slice with the port timing against the neighbours'
   clock and the present flow, and signed off. At 6a940a7 its synthesis, placement, clock tree,
   global route (no overflow once commit 7b2f3a8 left the router 90% of M4 to M7), detailed
-  route (0 violations), finish and first ECO round are done, and its second round was under way;
+  route (0 violations), finish and first two ECO rounds are done, and its third was under way;
   the other rounds, the top's views, the hand-off, the top's sign-off and the own checks that
   read the top are not done (`runs/slice_four_pair_build.rst` says how far each went). The
   top's figures below are those of run 26, on the earlier slice.
