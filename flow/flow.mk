@@ -144,9 +144,10 @@ SLICE_PLACE_SCRIPTS = $(filter-out $(SLICE_ECO_SCRIPTS),$(wildcard flow/scripts/
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_grid_centre.tcl
 TOP_PLACE_SCRIPTS = $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/scripts/top_*.tcl))
 
-.PHONY: build-slice build-slice-views build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco2 flow-top-eco3 flow-top-eco
+.PHONY: build-slice-route build-slice build-slice-routed-views build-slice-views build-top-layout build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco2 flow-top-eco3 flow-top-eco
 
-build-slice:
+# The slice to its routed and filled database, before its ECO rounds.
+build-slice-route:
 	$(STAGE) --stamp $(STAMPS)/slice_synth --inputs $(RTL_FILES) $(SLICE_SETTINGS) --outputs $(SLICE_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-synth-fresh
 	$(STAGE) --stamp $(STAMPS)/slice_place --inputs $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SETTINGS) flow/scripts/slice_*.py $(SLICE_PLACE_SCRIPTS) \
 	  flow/scripts/scan_*.tcl flow/scripts/pdn_slice.tcl flow/scripts/check_supply.tcl flow/scripts/global_place_checks.tcl \
@@ -158,6 +159,8 @@ build-slice:
 	  --outputs $(SLICE_RESULTS)/5_route.odb -- $(SLICE_DO) do-route
 	$(STAGE) --stamp $(STAMPS)/slice_finish --inputs $(SLICE_RESULTS)/5_route.odb $(SLICE_SETTINGS) \
 	  --outputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds -- $(SLICE_DO) do-finish do-gds
+
+build-slice: build-slice-route
 	$(STAGE) --stamp $(STAMPS)/slice_eco1 --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
 	  $(SLICE_SETTINGS) flow/scripts/slice_eco.tcl flow/scripts/slice_eco_route.tcl --settings='$(SLICE_ECO1_SETTINGS) -threads $(SLICE_ECO_THREADS)' \
 	  --outputs $(SLICE_ECO1_RESULTS)/6_final.odb $(SLICE_ECO1_RESULTS)/6_final.spef -- \
@@ -245,14 +248,47 @@ flow-slice-views:
 	    RUN_LOG_NAME_STEM=write_views_$$corner || exit 1; \
 	done
 
-# The top is laid out against the slice's abstract. It is rewritten only when the
-# views' LEF changes, so that the top is not laid out again for a new Liberty alone.
-build-top: build-slice-views
-	mkdir -p $(SLICE_ABSTRACT)
-	cmp -s $(SLICE_VIEWS)/spu_slice.lef $(SLICE_ABSTRACT)/spu_slice.lef || cp $(SLICE_VIEWS)/spu_slice.lef $(SLICE_ABSTRACT)/
+# Views of the routed slice before its ECO rounds, one corner a session, read
+# with its own parasitics. The top's tree, routes and finish rest on them, so
+# that the top is laid out while the slice's ECO rounds run: those rounds add
+# hold buffers and split clock leaves, which moves the slice's arcs and clock
+# latency by a few ps, and the top's ECO rounds, its views and its sign-off read
+# the final views. Its LEF is the final one (the rounds move no pin).
+SLICE_ROUTED_VIEWS = $(FLOW_BUILD)/spu_slice_routed_views
+build-slice-routed-views: build-slice-route
+	$(STAGE) --stamp $(STAMPS)/slice_routed_views --inputs $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+	  $(SLICE_SETTINGS) flow/scripts/write_views.tcl --settings='$(VIEW_CORNERS)' \
+	  --outputs $(foreach corner,$(VIEW_CORNERS),$(SLICE_ROUTED_VIEWS)/spu_slice_$(corner).lib) -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-slice-routed-views
+
+flow-slice-routed-views:
 	for corner in $(VIEW_CORNERS); do \
-	  cmp -s $(SLICE_VIEWS)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/spu_slice_$$corner.lib || cp $(SLICE_VIEWS)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/; \
+	  $(SLICE_FLOW) CORNERS=$$corner VIEW_DB=6_final.odb VIEW_DIR=$(CURDIR)/$(SLICE_ROUTED_VIEWS) \
+	    VIEW_SPEF=$(CURDIR)/$(SLICE_RESULTS)/6_final.spef run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=write_routed_views_$$corner || exit 1; \
 	done
+
+# The slice's abstract directory holds the views that the top's synthesis,
+# placement, ECO rounds, views and sign-off read: the routed slice's views for
+# the first two (or the placed slice's abstract, which has the same LEF, where
+# that was written first), then the final views. It is rewritten only where a
+# file's content changes, so that the top is not placed again for a new Liberty
+# alone. The top's tree, routes and finish read the routed views directly, and
+# merge the routed slice's GDS; the last ECO round merges the final one.
+define copy_slice_views
+	mkdir -p $(SLICE_ABSTRACT)
+	cmp -s $(1)/spu_slice.lef $(SLICE_ABSTRACT)/spu_slice.lef || cp $(1)/spu_slice.lef $(SLICE_ABSTRACT)/
+	for corner in $(VIEW_CORNERS); do \
+	  cmp -s $(1)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/spu_slice_$$corner.lib || cp $(1)/spu_slice_$$corner.lib $(SLICE_ABSTRACT)/; \
+	done
+endef
+TOP_EARLY_DO = $(TOP_DO) SLICE_ABSTRACT=$(CURDIR)/$(SLICE_ROUTED_VIEWS) SLICE_GDS=$(CURDIR)/$(SLICE_RESULTS)/6_final.gds
+
+# The top's layout to its routed and filled database. It needs the slice only to
+# its route, so it may run beside the slice's ECO rounds (make build-top-layout
+# and make build-slice-views as two commands, memory allowing).
+build-top-layout: build-slice-routed-views
+	$(call copy_slice_views,$(SLICE_ROUTED_VIEWS))
 	$(STAGE) --stamp $(STAMPS)/top_synth --inputs $(RTL_FILES) $(TOP_SETTINGS) \
 	  --outputs $(TOP_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-synth-fresh
 	$(STAGE) --stamp $(STAMPS)/top_place --inputs $(TOP_RESULTS)/1_2_yosys.v $(SLICE_ABSTRACT)/spu_slice.lef \
@@ -260,15 +296,19 @@ build-top: build-slice-views
 	  flow/scripts/check_supply.tcl \
 	  --outputs $(TOP_RESULTS)/3_place.odb -- $(MAKE) --no-print-directory -f flow/flow.mk flow-top-place-fresh
 	$(STAGE) --stamp $(STAMPS)/top_cts --inputs $(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) \
-	  $(SLICE_ABSTRACT)/spu_slice_WC.lib flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/top_legalize.tcl \
+	  $(SLICE_ROUTED_VIEWS)/spu_slice_WC.lib flow/scripts/pre_cts_top.tcl flow/scripts/post_cts_top.tcl flow/scripts/top_legalize.tcl \
 	  flow/scripts/top_scan_links.tcl \
-	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(TOP_DO) do-cts
-	$(STAGE) --stamp $(STAMPS)/top_route --inputs $(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib \
+	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(TOP_EARLY_DO) do-cts
+	$(STAGE) --stamp $(STAMPS)/top_route --inputs $(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(SLICE_ROUTED_VIEWS)/spu_slice_*.lib \
 	  flow/scripts/top_legalize.tcl flow/scripts/pre_grt_top.tcl \
-	  --outputs $(TOP_RESULTS)/5_route.odb -- $(TOP_DO) do-route
-	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib \
-	  $(SLICE_ECO_RESULTS)/6_final.gds flow/scripts/pre_final_top.tcl \
-	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_DO) do-finish do-gds
+	  --outputs $(TOP_RESULTS)/5_route.odb -- $(TOP_EARLY_DO) do-route
+	$(STAGE) --stamp $(STAMPS)/top_finish --inputs $(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(SLICE_ROUTED_VIEWS)/spu_slice_*.lib \
+	  $(SLICE_RESULTS)/6_final.gds flow/scripts/pre_final_top.tcl \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_EARLY_DO) do-finish do-gds
+
+# The top's ECO rounds on the slice's final views.
+build-top: build-top-layout build-slice-views
+	$(call copy_slice_views,$(SLICE_VIEWS))
 	$(STAGE) --stamp $(STAMPS)/top_eco1 --inputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib --settings='$(TOP_ECO1_SETTINGS) -threads $(TOP_ECO_THREADS)' \
 	  --outputs $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_final.spef -- \

@@ -68,7 +68,10 @@ on the top's netlist. Other targets: `make cases` regenerates `tests/cases/`, an
 `make -f flow/flow.mk` holds the flow steps of both levels. `make signoff` rebuilds both levels
 to GDS, redoing a stage only when the content of its inputs has changed (`flow/scripts/stage.py`
 keeps a digest a stage), then runs `signoff run` whole on each level and the own checks in
-`checks/`, and fails if any of them fails. Only SIGNOFF PASS is signed off. `make handoff` writes
+`checks/`, and fails if any of them fails. The top's tree, routes and finish rest on the views of
+the routed slice before its ECO rounds, so `make -f flow/flow.mk build-top-layout` may run beside
+`make -f flow/flow.mk build-slice-views` (two detailed routes at once need about 52 GB); the top's
+ECO rounds, its views and its sign-off read the slice's final views. Only SIGNOFF PASS is signed off. `make handoff` writes
 the top's Liberty for each corner, LEF, netlist and func and shift SDC from its final database and
 gathers them with the slice's views and both levels' GDS and SPEF in `build/handoff/`.
 
