@@ -93,6 +93,9 @@ at three pairs)
 slice build,        6a940a7  sign-off       +32.2          0         +2.7 FF    0       0    6.51% hold      ``slice_four_pair_build.rst``
 four-pair tail               (PASS)                                                          buffers
 shares
+top global route    e720a09  global route   +0.5 (flow)    0         +10.0      0       n/a  108 hold        ``slice_four_pair_build.rst``
+(routed slice's                                                      (flow)                    buffers
+views)
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

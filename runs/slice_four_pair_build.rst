@@ -214,3 +214,37 @@ The rerun at commit 7b2f3a8 (stage stamps give the times):
   The session ended while this round ran; the third and fourth rounds, the top's views, the
   hand-off, the top's sign-off and the own checks that read the top have not been run on this
   slice. With the machine kept, the next ``make`` starts again at the third round.
+
+Build on a new machine at e720a09
+---------------------------------
+
+The machine that held the build above was replaced, and with it every database. On a new clean
+clone at commit e720a09 (the RTL of 6a940a7; the flow then lays the top out on the routed
+slice's views before the slice's ECO rounds, so that the two run side by side), started at
+21:42 on 2026-12-30, at the same thread counts. This machine's cores are slower: the slice's
+detailed route took 1 h 54 (55 minutes before), with a CPU time of 23.5 h (1,255%) and a peak
+of 28.1 GB. The stage stamps give the times:
+
+- slice: synthesis done at 21:48, placement at 22:01, clock tree at 22:07; global route the
+  same as before (no overflow, 654,183 um, 1,206 hold buffers); detailed route 24,850
+  violations after the first pass and 4,367 after the second, as before, then 0 at 00:17;
+  finish and GDS at 00:23; views of the routed slice (one corner a session) at 00:28;
+- slice's first ECO round from 00:23: its estimate after repair read setup +32.58 ps at SS,
+  hold +19.39 / +9.91 / +4.00 ps and clock-pin slew 47.62 ps, with 9,376 nets changed and
+  9,019 wires taken out, the same figures as the build above; its partial route was still
+  running at 02:35;
+- top, on the placed slice's abstract: synthesis done at 22:08, placement at 22:27 (its stamp
+  held through the routed views, whose LEF is the abstract's byte for byte);
+- top's clock tree on the routed slice's views, done at 00:51 (22 minutes);
+- top's global route (``5_1_grt.log``, 34 minutes): no overflow (14.05% of the resource used),
+  1,210,080 um; repair_design resized 363 cells and inserted 56 buffers on 258 nets (483 slew
+  violations); repair_timing mended 124 setup endpoints (101 buffers, 51 cells resized, worst
+  then +0.46 ps, margin 0) and 789 hold endpoints with 108 hold buffers (hold +10.0 ps, margin
+  10 ps), all in the estimate with the routed slice's views;
+- top's detailed route started at 01:36 and was held stopped from its first minute, since the
+  slice's ECO route held 26.8 GB and two detailed routes at once do not fit in this machine's
+  48 GB; it goes on when the slice's route ends.
+
+The slice's second ECO round, its views, the top's detailed route, finish and four ECO rounds,
+the top's views, the hand-off, both sign-off runs and the own checks had not run on this
+machine when these records were written. The last finished layout of the top is still run 26.

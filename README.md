@@ -18,8 +18,9 @@ review findings and the test or run that covers each.
 
 Figures name the run or commit that produced them. The slice signs off: SIGNOFF PASS on its
 layout at commit 6a940a7, the present RTL (`runs/slice_four_pair_build.rst`). The top does not
-yet: its layout at 6a940a7 on that slice is under way (see Open), and the top's figures below
-still come from run 26, laid out before the four-pair schedule changed the slice's netlist
+yet: its layout on that slice is under way (see Open) and has not finished. The last finished
+layout of the top is run 26 (ECO rounds at commits 6d206d0 and 1a1dda7); its figures below and
+its rows in `signoff/pending` are the ones that stand. Run 26 was laid out before the four-pair schedule changed the slice's netlist
 (commit b2d7c2c), before the stream ports were timed against the neighbours' clock (commit
 96674e5) and before the ECO's present arrival targets, before three pairs took the staging of four
 (commit fb1ed47) and before four pairs took the tail shares (commit 6a940a7).
@@ -136,12 +137,16 @@ followed, each with its report:
   little room. The own checks on it (clock report at SS and FF, cell shares, clock slew, scan
   shift, reset X check on its synthesized and final netlists) pass.
 - The top is to be laid out again on that slice with the port timing against the neighbours'
-  clock and the present flow, and signed off. At 6a940a7 its synthesis, placement, clock tree,
-  global route (no overflow once commit 7b2f3a8 left the router 90% of M4 to M7), detailed
-  route (0 violations), finish and first two ECO rounds are done, and its third was under way;
-  the other rounds, the top's views, the hand-off, the top's sign-off and the own checks that
-  read the top are not done (`runs/slice_four_pair_build.rst` says how far each went). The
-  top's figures below are those of run 26, on the earlier slice.
+  clock and the present flow, and signed off. A first build at 6a940a7 reached the top's third
+  ECO round; its machine was then replaced and every database with it. The build began again
+  on a new machine at commit e720a09 (the same RTL; the top's tree and routes now rest on the
+  routed slice's views before the slice's ECO rounds): the slice's route reproduced the earlier
+  figures, and when these records were written the slice's first ECO round and the top's
+  detailed route (after its tree and its global route with no overflow) were running; the
+  slice's second round, the top's ECO rounds, the top's views, the hand-off, the top's sign-off
+  and the own checks that read the top had not run (`runs/slice_four_pair_build.rst`). So the
+  stream ports have not yet been timed against the neighbours' 600 ps arrival on any layout, and
+  the top's figures and pending rows remain run 26's.
 - The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
   run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
   signoff/spu_top.toml --record`, clean clone): `SIGNOFF FAIL spu_top: 24 passed; failed: slack, electrical; open: mutants, drc`; the record was written by the run (`runs/signoff.csv`). The misses are in
