@@ -231,8 +231,12 @@ of 28.1 GB. The stage stamps give the times:
   finish and GDS at 00:23; views of the routed slice (one corner a session) at 00:28;
 - slice's first ECO round from 00:23: its estimate after repair read setup +32.58 ps at SS,
   hold +19.39 / +9.91 / +4.00 ps and clock-pin slew 47.62 ps, with 9,376 nets changed and
-  9,019 wires taken out, the same figures as the build above; its partial route was still
-  running at 02:35;
+  9,019 wires taken out, the same figures as the build above; its partial route ended with 0
+  violations and the round was done at 02:53 (2 h 30); routed and extracted it reads setup
+  +32.20 / +141.73 / +187.10 ps and hold +18.05 / +7.74 / -1.72 ps at SS / TT / FF and clock-pin
+  slew 50.73 ps, again the build above's figures;
+- slice's second ECO round from 02:53: its estimate read hold +20.43 / +12.01 / +6.01 ps, as
+  before; it was still running when these records were written;
 - top, on the placed slice's abstract: synthesis done at 22:08, placement at 22:27 (its stamp
   held through the routed views, whose LEF is the abstract's byte for byte);
 - top's clock tree on the routed slice's views, done at 00:51 (22 minutes);
@@ -243,8 +247,10 @@ of 28.1 GB. The stage stamps give the times:
   10 ps), all in the estimate with the routed slice's views;
 - top's detailed route started at 01:36 and was held stopped from its first minute, since the
   slice's ECO route held 26.8 GB and two detailed routes at once do not fit in this machine's
-  48 GB; it goes on when the slice's route ends.
+  48 GB; it went on at 02:48, when the slice's first round had ended, and was still running
+  when these records were written. A watch script outside the repository stopped the smaller
+  of two large routing processes whenever less than 14 GB was left, until the other ended.
 
-The slice's second ECO round, its views, the top's detailed route, finish and four ECO rounds,
-the top's views, the hand-off, both sign-off runs and the own checks had not run on this
+The end of the slice's second ECO round, its views, the end of the top's detailed route, its
+finish and four ECO rounds, the top's views, the hand-off, both sign-off runs and the own checks had not run on this
 machine when these records were written. The last finished layout of the top is still run 26.

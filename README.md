@@ -141,9 +141,9 @@ followed, each with its report:
   ECO round; its machine was then replaced and every database with it. The build began again
   on a new machine at commit e720a09 (the same RTL; the top's tree and routes now rest on the
   routed slice's views before the slice's ECO rounds): the slice's route reproduced the earlier
-  figures, and when these records were written the slice's first ECO round and the top's
-  detailed route (after its tree and its global route with no overflow) were running; the
-  slice's second round, the top's ECO rounds, the top's views, the hand-off, the top's sign-off
+  figures, its first ECO round too, and when these records were written the slice's second
+  ECO round and the top's detailed route (after its tree and its global route with no
+  overflow) were running; the top's ECO rounds, its views, the hand-off, the top's sign-off
   and the own checks that read the top had not run (`runs/slice_four_pair_build.rst`). So the
   stream ports have not yet been timed against the neighbours' 600 ps arrival on any layout, and
   the top's figures and pending rows remain run 26's.
