@@ -236,7 +236,8 @@ of 28.1 GB. The stage stamps give the times:
   +32.20 / +141.73 / +187.10 ps and hold +18.05 / +7.74 / -1.72 ps at SS / TT / FF and clock-pin
   slew 50.73 ps, again the build above's figures;
 - slice's second ECO round from 02:53: its estimate read hold +20.43 / +12.01 / +6.01 ps, as
-  before; it was still running when these records were written;
+  before; from 03:05, before its partial route, it was held stopped while the top's detailed
+  route ran (below), and had not finished when these records were written;
 - top, on the placed slice's abstract: synthesis done at 22:08, placement at 22:27 (its stamp
   held through the routed views, whose LEF is the abstract's byte for byte);
 - top's clock tree on the routed slice's views, done at 00:51 (22 minutes);
@@ -247,8 +248,8 @@ of 28.1 GB. The stage stamps give the times:
   10 ps), all in the estimate with the routed slice's views;
 - top's detailed route started at 01:36 and was held stopped from its first minute, since the
   slice's ECO route held 26.8 GB and two detailed routes at once do not fit in this machine's
-  48 GB; it went on at 02:48, when the slice's first round had ended, and was still running
-  when these records were written. A watch script outside the repository stopped the smaller
+  48 GB; it went on at 02:48, when the slice's first round had ended: 16,855 violations after
+  its first pass, and still running when these records were written. A watch script outside the repository stopped the smaller
   of two large routing processes whenever less than 14 GB was left, until the other ended.
 
 The end of the slice's second ECO round, its views, the end of the top's detailed route, its
