@@ -94,8 +94,8 @@ early-top: flow-top-synth
 	signoff run signoff/spu_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_top
 
 # CI
-ci: model cases-check function-top function-slice function-rates early-slice early-top
-	@echo "ci: 7 passed, 0 failed"
+ci: model cases-check flow-stage-lines function-top function-slice function-rates early-slice early-top
+	@echo "ci: 8 passed, 0 failed"
 
 # SIGN-OFF
 # Rebuilds both levels to GDS where their inputs changed, then runs the sign-off

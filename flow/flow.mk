@@ -322,8 +322,8 @@ build-top: build-top-layout build-slice-views
 	  --outputs $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco3
 	$(STAGE) --stamp $(STAMPS)/top_eco --inputs $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.spef \
-	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib --settings='$(TOP_ECO_SETTINGS) -threads $(TOP_ECO_THREADS)' \
-	  $(SLICE_ECO_RESULTS)/6_final.gds \
+	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib $(SLICE_ECO_RESULTS)/6_final.gds \
+	  --settings='$(TOP_ECO_SETTINGS) -threads $(TOP_ECO_THREADS)' \
 	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco
 
@@ -335,9 +335,10 @@ build-top: build-top-layout build-slice-views
 # repairs the first one's routed and extracted result with smaller margins
 # (variant eco2). On runs 18 and 20 that round's partial route stopped on
 # DRT-1231. Its own new nets left 8 slew misses on run 21, which a third round
-# mends from its extraction; that round also takes out hold buffers that the
-# balanced clock no longer needs (variant eco, which sign-off and the project's
-# checks read). Each round's route ends with the top grid's M9 centre straps
+# mends from its extraction (variant eco3); that round also takes out hold
+# buffers that the balanced clock no longer needs. A fourth round repairs hold
+# alone (variant eco, which sign-off and the project's checks read). Each
+# round's route ends with the top grid's M9 centre straps
 # (flow/scripts/top_grid_centre.tcl), which the first round lays.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
 TOP_ECO_THREADS = 14
@@ -453,7 +454,7 @@ TOP_VIEWS_DIR = $(FLOW_BUILD)/spu_top_views
 HANDOFF = build/handoff
 VIEW_MODES = func shift
 
-.PHONY: build-top-views flow-top-views handoff
+.PHONY: build-top-views flow-top-views handoff flow-stage-lines
 
 build-top-views: build-top
 	$(STAGE) --stamp $(STAMPS)/top_views --inputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
@@ -484,3 +485,18 @@ handoff: build-top-views
 	ls -l $(HANDOFF)/spu_slice $(HANDOFF)/spu_top
 
 build-all: build-top-views
+
+# Every stage command of the sign-off build and the hand-off must parse with
+# the stage script's own parser and name inputs that exist, read from make -n
+# with nothing built (flow/scripts/check_stage_lines.py). The check must also
+# fail on a copy of this file with a stray input after a stage's --settings.
+STAGE_LINES_BAD = build/stage_lines/flow_bad.mk
+flow-stage-lines:
+	$(PYTHON_EXE) flow/scripts/check_stage_lines.py --makefile flow/flow.mk --targets build-all handoff
+	mkdir -p $(dir $(STAGE_LINES_BAD))
+	sed "0,/--settings='\$$(SLICE_ECO1_SETTINGS) -threads \$$(SLICE_ECO_THREADS)'/s//& build\/stray.gds/" flow/flow.mk > $(STAGE_LINES_BAD)
+	! cmp -s flow/flow.mk $(STAGE_LINES_BAD)
+	if $(PYTHON_EXE) flow/scripts/check_stage_lines.py --makefile $(STAGE_LINES_BAD) --targets build-all handoff \
+	  > $(dir $(STAGE_LINES_BAD))bad.log 2>&1; then cat $(dir $(STAGE_LINES_BAD))bad.log; echo "flow-stage-lines: the bad copy passed"; exit 1; fi
+	grep -q 'MISS does not parse: --stamp build/flow/stamps/slice_eco1 ' $(dir $(STAGE_LINES_BAD))bad.log
+	@echo "flow-stage-lines: every stage command parses; the bad copy fails on slice_eco1"

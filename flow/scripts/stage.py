@@ -23,15 +23,19 @@ def digest(patterns, settings):
     return total.hexdigest()
 
 
-def main():
-    parser = argparse.ArgumentParser()
+def make_parser():
+    parser = argparse.ArgumentParser(prog="stage.py")
     parser.add_argument("--stamp", required=True)
     parser.add_argument("--inputs", nargs="+", required=True)
     parser.add_argument("--outputs", nargs="+", required=True)
     # variables that the command passes to the tool, which live in no input file
     parser.add_argument("--settings", default="")
     parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
+    return parser
+
+
+def main():
+    args = make_parser().parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command:
         sys.exit("stage: no command")

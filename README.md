@@ -59,8 +59,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, checks that the committed cases are what the generator writes, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the bench's workload
+It runs the model's self-test, checks that the committed cases are what the generator writes,
+checks that every stage command of `make signoff`'s build and of `make handoff` parses with the
+stage script's own parser and names committed inputs that exist, with nothing built
+(`make flow-stage-lines`, which also shows the check failing on a copy of the flow with a stray
+input), runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, runs the bench's workload
 and rate runs at MULTIPLIERS = 2, 3 and 4 (`make function-rates`; a run listed in its
 `RATE_MISSES`, none at present, would count as a miss only when it fails on the throughput limit
 alone, and the target fails if a listed run passes), takes the slice through global
