@@ -96,6 +96,11 @@ shares
 top global route    e720a09  global route   +0.5 (flow)    0         +10.0      0       n/a  108 hold        ``slice_four_pair_build.rst``
 (routed slice's                                                      (flow)                    buffers
 views)
+slice build on      661c081  sign-off       +32.2          0         +2.7 FF    0       0    not read        ``slice_four_pair_build.rst``
+another machine              (PASS)
+top layout          661c081  detailed       +0.5 (flow,    0         +10.0      0       n/a  108 hold        ``slice_four_pair_build.rst``
+(routed slice's              route          global route)            (flow)                    buffers
+views)
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

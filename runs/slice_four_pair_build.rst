@@ -255,3 +255,62 @@ of 28.1 GB. The stage stamps give the times:
 The end of the slice's second ECO round, its views, the end of the top's detailed route, its
 finish and four ECO rounds, the top's views, the hand-off, both sign-off runs and the own checks had not run on this
 machine when these records were written. The last finished layout of the top is still run 26.
+
+Build at 661c081 on another new machine
+---------------------------------------
+
+The machine of the build above was replaced as well, with its databases. A clean clone of
+commit 661c081 (the RTL of 6a940a7; the top's fourth ECO round now lists the slice's GDS among
+its stage's inputs, so that ``make signoff`` reaches that round) was built from 02:53 on
+2027-01-01 at the same thread counts: ``make -f flow/flow.mk build-slice-views``, beside it the
+top's synthesis and placement on the placed slice's abstract once the slice was placed, then
+``make -f flow/flow.mk build-top-layout``, and, when both had ended, ``make signoff``. This
+machine's cores are faster than the last one's: the slice's detailed route took 49.5 minutes
+(CPU 9.4 h, 1,136%, peak 27.5 GB). The stage stamps give the times:
+
+- slice: synthesis 02:56, placement 03:09, clock tree 03:13; global route no overflow,
+  654,183 um, 1,206 hold buffers; detailed route 24,850 violations after the first pass, 4,367
+  after the second, then 0 at 04:14; finish and GDS 04:17; views of the routed slice 04:36;
+- slice's first ECO round done at 05:15: estimate hold +19.39 / +9.91 / +4.00 ps after 340 hold
+  buffers; routed and extracted setup +32.20 / +141.73 / +187.10 ps, hold +18.05 / +7.74 /
+  -1.72 ps at SS / TT / FF, clock-pin slew 50.73 ps;
+- slice's second ECO round done at 06:40 (held stopped from 05:21 to 05:40 while the top's
+  detailed route ran): estimate hold +20.43 / +12.01 / +6.01 ps, 9,637 nets changed, 8,849
+  wires taken out, 0 routing violations, no slew miss for the VT swap; the slice's views at
+  06:43;
+- top: synthesis 03:14, placement 03:28; clock tree on the routed slice's views 04:44; global
+  route no overflow, 1,210,080 um; its repair to setup +0.46 ps and hold +10.0 ps in the
+  estimate with 108 hold buffers; detailed route 16,855 violations after the first pass,
+  then 2,319, 1,622, 46, 5, 5 and 0, in 39 minutes with a peak of 24.5 GB, done at 05:40;
+  finish and GDS 05:46.
+
+Every figure above is the one that the builds at 6a940a7 and e720a09 gave at the same stage.
+A watch script outside the repository stopped the smaller of two large routing processes
+whenever less than 14 GB was left, until the other ended.
+
+``signoff run signoff/spu_slice.toml --out build/signoff/spu_slice_661c081`` on the clone
+(06:43 to 07:09, without ``--record``, beside the top's first ECO round)::
+
+    SIGNOFF PASS spu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    goals, faults
+
+``lock`` is not applicable because the clone has no locked limits beside it. Setup +32.2 /
++140.9 / +186.6 ps and hold +20.8 / +11.2 / +2.7 ps at SS / TT / FF, clock-pin slew 52.5 ps,
+port skew 44.1 ps of 53.3, data slew 300.2 ps of 320, IR drop 0.69% / 0.69%, 46,945 cells,
+mutants 26 of 30 and 19 of 20, line and branch coverage 99.56% / 99.70%: the figures of the
+sign-off at 6a940a7. The own checks were not run on this slice apart from ``make signoff``,
+which runs them after the top's sign-off.
+
+Before the top's views were first written by ``make signoff``, ``flow/scripts/write_views.tcl``
+was run on the top's placed database (estimated parasitics, a scratch folder outside the
+build's own) for the three corners and both modes, as ``flow-top-views`` runs it: it wrote the
+Liberty files, the LEF, the netlist and the six SDC files without an error (3 minutes). This
+shows that the script runs on the top, not what its views of the final database read.
+
+``make signoff`` on the clone started at 06:44, found every stage above up to date, and began
+the top's first ECO round on the slice's final views (its estimate after the hold repair: setup
++0.9 / +92.1 / +129.0 ps and hold +30.3 / +23.1 / +11.3 ps at SS / TT / FF, clock-pin slew
+53.1 ps, no slew or capacitance miss; 7,779 cells new, moved or resized, 43,587 nets to route).
+When these records were written that round's route was running; the top's second to fourth
+rounds, its views, both sign-off runs of ``make signoff`` and the own checks had not run, and
+the last finished layout of the top is still run 26.

@@ -17,7 +17,8 @@ review findings and the test or run that covers each.
 ## Targets and results
 
 Figures name the run or commit that produced them. The slice signs off: SIGNOFF PASS on its
-layout at commit 6a940a7, the present RTL (`runs/slice_four_pair_build.rst`). The top does not
+layout at commit 6a940a7, the present RTL, and again, with the same figures, on a build of commit
+661c081 on another machine (`runs/slice_four_pair_build.rst`). The top does not
 yet: its layout on that slice is under way (see Open) and has not finished. The last finished
 layout of the top is run 26 (ECO rounds at commits 6d206d0 and 1a1dda7); its figures below and
 its rows in `signoff/pending` are the ones that stand. Run 26 was laid out before the four-pair schedule changed the slice's netlist
@@ -140,16 +141,17 @@ followed, each with its report:
   little room. The own checks on it (clock report at SS and FF, cell shares, clock slew, scan
   shift, reset X check on its synthesized and final netlists) pass.
 - The top is to be laid out again on that slice with the port timing against the neighbours'
-  clock and the present flow, and signed off. A first build at 6a940a7 reached the top's third
-  ECO round; its machine was then replaced and every database with it. The build began again
-  on a new machine at commit e720a09 (the same RTL; the top's tree and routes now rest on the
-  routed slice's views before the slice's ECO rounds): the slice's route reproduced the earlier
-  figures, its first ECO round too, and when these records were written the slice's second
-  ECO round and the top's detailed route (after its tree and its global route with no
-  overflow) were running; the top's ECO rounds, its views, the hand-off, the top's sign-off
-  and the own checks that read the top had not run (`runs/slice_four_pair_build.rst`). So the
-  stream ports have not yet been timed against the neighbours' 600 ps arrival on any layout, and
-  the top's figures and pending rows remain run 26's.
+  clock and the present flow, and signed off. Builds at 6a940a7 and e720a09 reached the top's
+  third ECO round and its detailed route; their machines were replaced and their databases
+  with them. A build of commit 661c081 on a clean clone (the same RTL) has reproduced every
+  earlier figure stage by stage: the slice to its second ECO round and its views, and its
+  sign-off (`SIGNOFF PASS spu_slice: 27 passed`, without `--record`); the top to its detailed
+  route with 0 violations and its finish. `make signoff` was then started on that clone and,
+  when these records were written, was in the top's first ECO round on the slice's final views;
+  the top's other three ECO rounds, its views, the hand-off, the top's sign-off and the own
+  checks had not run (`runs/slice_four_pair_build.rst`). So the stream ports have not yet been
+  timed against the neighbours' 600 ps arrival on any layout, `make signoff` has not yet been
+  seen to run to its end, and the top's figures and pending rows remain run 26's.
 - The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
   run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
   signoff/spu_top.toml --record`, clean clone): `SIGNOFF FAIL spu_top: 24 passed; failed: slack, electrical; open: mutants, drc`; the record was written by the run (`runs/signoff.csv`). The misses are in
