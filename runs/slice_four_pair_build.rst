@@ -311,6 +311,12 @@ shows that the script runs on the top, not what its views of the final database 
 the top's first ECO round on the slice's final views (its estimate after the hold repair: setup
 +0.9 / +92.1 / +129.0 ps and hold +30.3 / +23.1 / +11.3 ps at SS / TT / FF, clock-pin slew
 53.1 ps, no slew or capacitance miss; 7,779 cells new, moved or resized, 43,587 nets to route).
-When these records were written that round's route was running; the top's second to fourth
-rounds, its views, both sign-off runs of ``make signoff`` and the own checks had not run, and
-the last finished layout of the top is still run 26.
+The round's partial route ended with 0 violations and the round was done at 07:44 (1 h). Its
+routed and extracted result, as the second round reads it before its repairs: setup -51.0 /
++72.5 / +109.7 ps and hold +24.1 / +19.6 / -5.4 ps at SS / TT / FF, clock-pin slew 67.6 ps at
+TT with 6 pins over 60 ps, 68 slew or capacitance misses; the slices' clock pins at 247.2 to
+278.5 ps and the register branches' means at 473.5 to 573.8 ps at SS (targets 275, 560 and
+585 ps). These are the misses that the later rounds are there to mend. When these records
+were written the second round was running; the third and fourth rounds, the top's views, both
+sign-off runs of ``make signoff`` and the own checks had not run, and the last finished layout
+of the top is still run 26.

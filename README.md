@@ -140,18 +140,19 @@ followed, each with its report:
   (`runs/slice_four_pair_build.rst`, `runs/signoff.csv`); its hold at FF (+2.7 ps) passes with
   little room. The own checks on it (clock report at SS and FF, cell shares, clock slew, scan
   shift, reset X check on its synthesized and final netlists) pass.
-- The top is to be laid out again on that slice with the port timing against the neighbours'
-  clock and the present flow, and signed off. Builds at 6a940a7 and e720a09 reached the top's
-  third ECO round and its detailed route; their machines were replaced and their databases
-  with them. A build of commit 661c081 on a clean clone (the same RTL) has reproduced every
-  earlier figure stage by stage: the slice to its second ECO round and its views, and its
-  sign-off (`SIGNOFF PASS spu_slice: 27 passed`, without `--record`); the top to its detailed
-  route with 0 violations and its finish. `make signoff` was then started on that clone and,
-  when these records were written, was in the top's first ECO round on the slice's final views;
-  the top's other three ECO rounds, its views, the hand-off, the top's sign-off and the own
-  checks had not run (`runs/slice_four_pair_build.rst`). So the stream ports have not yet been
-  timed against the neighbours' 600 ps arrival on any layout, `make signoff` has not yet been
-  seen to run to its end, and the top's figures and pending rows remain run 26's.
+- The top is to be laid out again on that slice with the port timing against the neighbours' clock
+  and the present flow, and signed off. Builds at 6a940a7 and e720a09 reached the top's third ECO
+  round and its detailed route; their machines were replaced and their databases with them. A
+  build of commit 661c081 on a clean clone (the same RTL) has reproduced every earlier figure
+  stage by stage: the slice to its second ECO round and its views, and its sign-off (`SIGNOFF PASS
+  spu_slice: 27 passed`, without `--record`); the top to its detailed route with 0 violations and
+  its finish. `make signoff` was then started on that clone and, when these records were written,
+  had done the top's first ECO round on the slice's final views (its routed result misses setup at
+  SS by 51.0 ps and hold at FF by 5.4 ps, before the later rounds' repairs) and was in the second;
+  the third and fourth rounds, the top's views, the hand-off, the top's sign-off and the own
+  checks had not run (`runs/slice_four_pair_build.rst`). So no finished layout of the top has had
+  its stream ports signed off or checked against the neighbours' 600 ps arrival, `make signoff`
+  has not yet been seen to run to its end, and the top's figures and pending rows remain run 26's.
 - The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
   run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
   signoff/spu_top.toml --record`, clean clone): `SIGNOFF FAIL spu_top: 24 passed; failed: slack, electrical; open: mutants, drc`; the record was written by the run (`runs/signoff.csv`). The misses are in
