@@ -139,6 +139,9 @@ checks-bad:
 	! FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_NETLIST=$(TOP_SYNTH_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_SYNTH_NETLIST) \
 	  FLAT_TOP_SPEF=none $(CHECKS_STA) checks/flat_timing.tcl > $(CHECKS_BAD)/flat_timing.log 2>&1
 	grep -q "FAIL: setup slack" $(CHECKS_BAD)/flat_timing.log
+	! FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_NETLIST=$(TOP_SYNTH_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_SYNTH_NETLIST) \
+	  FLAT_TOP_SPEF=none FLAT_STREAM_PORTS=none $(CHECKS_STA) checks/flat_timing.tcl > $(CHECKS_BAD)/flat_stream.log 2>&1
+	grep -q "FAIL: no setup path runs from a stream port" $(CHECKS_BAD)/flat_stream.log
 	PLANT_DB=$(SLICE_PLACED_DB) PLANT_OUT=$(CHECKS_BAD)/shares.odb \
 	  $(CHECKS_OPENROAD) tests/cases/checks/plant_cell_shares.tcl
 	! SHARES_LEVEL=spu_slice SHARES_DB=$(CHECKS_BAD)/shares.odb \

@@ -100,6 +100,37 @@ if {[catch {
     }
   }
 
+  # STREAM PORTS
+  # The worst slack of the paths from the stream inputs and to the stream
+  # outputs, which the SDC times against the neighbours' clock, for each check
+  # of this mode and corner. A miss among them is already a miss of the worst
+  # slack above; here each direction is named with its figure. A direction with
+  # no timed path fails.
+  set stream_inputs [get_ports {jac_tdata* jac_tvalid jac_tlast p_tdata* p_tvalid p_tlast sp_tready}]
+  set stream_outputs [get_ports {jac_tready p_tready sp_tdata* sp_tvalid sp_tlast}]
+  if {[info exists ::env(FLAT_STREAM_PORTS)] && $::env(FLAT_STREAM_PORTS) eq "none"} {
+    # tries the script on a design without stream ports, and always fails
+    set stream_inputs {}
+    set stream_outputs {}
+  }
+  foreach check $checks {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    foreach {direction ports} [list from $stream_inputs to $stream_outputs] {
+      set paths {}
+      if {[llength $ports]} {
+        set paths [find_timing_paths -path_delay $side -$direction $ports -group_path_count 1 -endpoint_path_count 1]
+      }
+      if {![llength $paths]} {
+        fail "no $check path runs $direction a stream port in $mode at $corner"
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "stream ports %s %s %s %s: worst slack %.1f ps, %s -> %s" $check $direction $mode $corner \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+
   # SLEW BEHIND THE SLICE PINS
   # The slice's Liberty view sets no transition or capacitance limit on its
   # pins, so neither the top's repairs nor a check of the top with that view
