@@ -2,7 +2,7 @@
 CHECKS_OUT = build/checks
 CHECKS_SLICE = build/flow/spu_slice/results/asap7/spu_slice/eco
 # The routed top after its ECO (flow/scripts/top_eco.tcl).
-CHECKS_TOP = build/flow/spu_top/results/asap7/spu_top/eco
+CHECKS_TOP = build/flow/spu_top/results/asap7/spu_top/eco5
 CHECKS_OPENROAD = openroad -exit -no_init -threads 3
 CHECKS_STA = sta -no_init -no_splash -exit -threads 3
 CHECKS_PYTHON ?= $(PYTHON_EXE)

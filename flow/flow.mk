@@ -65,7 +65,7 @@ flow-routed-images:
 	IMAGE_DB=6_final.odb IMAGE_SDC=6_final.sdc IMAGE_PNG=$(CURDIR)/$(SLICE_WORK)/spu_slice_routed.png \
 	  $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
 	IMAGE_DB=6_final.odb IMAGE_SDC=6_final.sdc IMAGE_PNG=$(CURDIR)/$(TOP_WORK)/spu_top_routed.png \
-	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO5_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=save_image
 
 # The floorplan check must fail on a database that is not one, and on a placed
 # slice with one macro turned away from the datapath and one chain cut. The flow's
@@ -144,7 +144,7 @@ SLICE_PLACE_SCRIPTS = $(filter-out $(SLICE_ECO_SCRIPTS),$(wildcard flow/scripts/
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_grid_centre.tcl
 TOP_PLACE_SCRIPTS = $(filter-out $(TOP_ECO_SCRIPTS),$(wildcard flow/scripts/top_*.tcl))
 
-.PHONY: build-slice-route build-slice build-slice-routed-views build-slice-views build-top-layout build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco2 flow-top-eco3 flow-top-eco
+.PHONY: build-slice-route build-slice build-slice-routed-views build-slice-views build-top-layout build-top build-all flow-slice-eco1 flow-slice-eco flow-top-eco1 flow-top-eco2 flow-top-eco3 flow-top-eco flow-top-eco5
 
 # The slice to its routed and filled database, before its ECO rounds.
 build-slice-route:
@@ -326,9 +326,14 @@ build-top: build-top-layout build-slice-views
 	  --settings='$(TOP_ECO_SETTINGS) -threads $(TOP_ECO_THREADS)' \
 	  --outputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds -- \
 	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco
+	$(STAGE) --stamp $(STAMPS)/top_eco5 --inputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+	  $(TOP_ECO_SCRIPTS) $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib $(SLICE_ECO_RESULTS)/6_final.gds \
+	  --settings='$(TOP_ECO5_SETTINGS) -threads $(TOP_ECO_THREADS)' \
+	  --outputs $(TOP_ECO5_RESULTS)/6_final.odb $(TOP_ECO5_RESULTS)/6_final.gds -- \
+	  $(MAKE) --no-print-directory -f flow/flow.mk flow-top-eco5
 
 # ECO on the routed top for slew, capacitance, setup and hold, read with the
-# flow's own extraction at every corner (flow/scripts/top_eco.tcl), in four rounds.
+# flow's own extraction at every corner (flow/scripts/top_eco.tcl), in five rounds.
 # Each routes again only the nets that its edits touched and those of their
 # neighbours. The first round's new nets are judged by estimates, and on run 18
 # they missed again once routed (setup by 19 ps, 57 slew pins), so a second round
@@ -337,7 +342,9 @@ build-top: build-top-layout build-slice-views
 # DRT-1231. Its own new nets left 8 slew misses on run 21, which a third round
 # mends from its extraction (variant eco3); that round also takes out hold
 # buffers that the balanced clock no longer needs. A fourth round repairs hold
-# alone (variant eco, which sign-off and the project's checks read). Each
+# alone (variant eco), and a fifth repairs hold alone again on the fourth's
+# routed result (variant eco5, which the views, sign-off and the project's
+# checks read). Each
 # round's route ends with the top grid's M9 centre straps
 # (flow/scripts/top_grid_centre.tcl), which the first round lays.
 TOP_ECO1_RESULTS = $(TOP_WORK)/results/asap7/spu_top/eco1
@@ -359,6 +366,9 @@ TOP_ECO3_VARIANT ?= eco3
 TOP_ECO3_RESULTS = $(TOP_WORK)/results/asap7/spu_top/$(TOP_ECO3_VARIANT)
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/spu_top/$(TOP_ECO_VARIANT)
+TOP_ECO5_VARIANT ?= eco5
+TOP_ECO5_RESULTS = $(TOP_WORK)/results/asap7/spu_top/$(TOP_ECO5_VARIANT)
+TOP_ECO5_SETTINGS = $(TOP_ECO_SETTINGS)
 # A detailed route that stops on DRT-1231 is carried on in sessions of its own
 # (flow/scripts/top_eco_route.tcl), up to three, each after the named pins'
 # nets and their neighbours' lost their wires.
@@ -437,6 +447,27 @@ flow-top-eco:
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_DO) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
+# The fifth round repeats the fourth on its routed and extracted result. A
+# round's route also lays again nets that its edits did not touch (those of
+# cells within 2 um of an edit, for pin access, and what the router moves),
+# while its estimate keeps their old parasitics. On run 27 the fourth round's
+# estimate read hold at +8.2 ps at FF, and sign-off of its routed result read
+# -8.8 ps from reduction station 1 into the reduction tree, on a net whose pins
+# the round did not change and whose delay came out at 17.8 ps against 42.8 ps
+# before. The fifth round's fewer edits leave fewer such nets; they are not
+# excluded.
+flow-top-eco5:
+	mkdir -p $(TOP_ECO5_RESULTS) $(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO5_VARIANT) $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO5_VARIANT)
+	rm -f $(TOP_ECO5_RESULTS)/6_1_fill.odb $(TOP_ECO5_RESULTS)/route_retry.odb $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO5_VARIANT)/6_0_eco_route*.log
+	ECO_INPUT_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_SDC=constraints/spu_top.sdc \
+	  ECO_SLICE_LIBS=$(SLICE_ABSTRACT) $(TOP_ECO5_SETTINGS) \
+	  ECO_OUTPUT_DB=$(TOP_ECO5_RESULTS)/6_1_fill.odb ECO_RETRY_DB=$(TOP_ECO5_RESULTS)/route_retry.odb \
+	  ECO_OUTPUT_SDC=$(TOP_ECO5_RESULTS)/6_1_fill.sdc ECO_REPORT_DIR=$(TOP_WORK)/reports/asap7/spu_top/$(TOP_ECO5_VARIANT) \
+	  openroad -exit -no_init -threads $(TOP_ECO_THREADS) flow/scripts/top_eco.tcl > $(TOP_WORK)/logs/asap7/spu_top/$(TOP_ECO5_VARIANT)/6_0_eco.log 2>&1
+	$(call top_eco_retries,$(TOP_ECO5_RESULTS),$(TOP_ECO5_VARIANT))
+	cp $(TOP_ECO5_RESULTS)/6_1_fill.sdc $(TOP_ECO5_RESULTS)/6_final.sdc
+	$(TOP_DO) FLOW_VARIANT=$(TOP_ECO5_VARIANT) do-6_report do-gds
+
 flow-top-synth-fresh:
 	$(TOP_DO) clean_synth
 	$(TOP_DO) synth
@@ -457,7 +488,7 @@ VIEW_MODES = func shift
 .PHONY: build-top-views flow-top-views handoff flow-stage-lines
 
 build-top-views: build-top
-	$(STAGE) --stamp $(STAMPS)/top_views --inputs $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+	$(STAGE) --stamp $(STAMPS)/top_views --inputs $(TOP_ECO5_RESULTS)/6_final.odb $(TOP_ECO5_RESULTS)/6_final.spef \
 	  $(TOP_SETTINGS) $(SLICE_ABSTRACT)/spu_slice_*.lib flow/scripts/write_views.tcl \
 	  --settings='$(VIEW_CORNERS) $(VIEW_MODES)' \
 	  --outputs $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/spu_top_$(corner).lib \
@@ -466,8 +497,8 @@ build-top-views: build-top
 
 flow-top-views:
 	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
-	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) CORNERS=$$corner VIEW_MODE=$$mode VIEW_DB=6_final.odb \
-	    VIEW_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) VIEW_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef \
+	  $(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO5_VARIANT) CORNERS=$$corner VIEW_MODE=$$mode VIEW_DB=6_final.odb \
+	    VIEW_DIR=$(CURDIR)/$(TOP_VIEWS_DIR) VIEW_SPEF=$(CURDIR)/$(TOP_ECO5_RESULTS)/6_final.spef \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views_$${mode}_$$corner || exit 1; \
 	done; done
 
@@ -478,8 +509,8 @@ handoff: build-top-views
 	cp $(SLICE_ECO_RESULTS)/6_final.spef $(HANDOFF)/spu_slice/spu_slice.spef
 	cp $(SLICE_VIEWS)/spu_slice.lef $(SLICE_VIEWS)/spu_slice.v $(SLICE_VIEWS)/spu_slice_*.lib $(HANDOFF)/spu_slice/
 	cp constraints/spu_slice.sdc constraints/slice_budget.tcl $(HANDOFF)/spu_slice/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/spu_top/spu_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/spu_top/spu_top.spef
+	cp $(TOP_ECO5_RESULTS)/6_final.gds $(HANDOFF)/spu_top/spu_top.gds
+	cp $(TOP_ECO5_RESULTS)/6_final.spef $(HANDOFF)/spu_top/spu_top.spef
 	cp $(TOP_VIEWS_DIR)/spu_top.lef $(TOP_VIEWS_DIR)/spu_top.v $(TOP_VIEWS_DIR)/spu_top_*.lib \
 	  $(TOP_VIEWS_DIR)/spu_top_*.sdc $(HANDOFF)/spu_top/
 	ls -l $(HANDOFF)/spu_slice $(HANDOFF)/spu_top

@@ -4,8 +4,8 @@ design = "design.json"
 [files]
 synth = "build/flow/spu_top/results/asap7/spu_top/base/1_2_yosys.v"
 # The routed top after its ECO for slew, capacitance, setup and hold.
-odb = "build/flow/spu_top/results/asap7/spu_top/eco/6_final.odb"
-gds = "build/flow/spu_top/results/asap7/spu_top/eco/6_final.gds"
+odb = "build/flow/spu_top/results/asap7/spu_top/eco5/6_final.odb"
+gds = "build/flow/spu_top/results/asap7/spu_top/eco5/6_final.gds"
 
 # SCAN
 # The top's own scan flops are swapped in and stitched by location after the floorplan.
