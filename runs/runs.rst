@@ -101,6 +101,11 @@ another machine              (PASS)
 top layout          661c081  detailed       +0.5 (flow,    0         +10.0      0       n/a  108 hold        ``slice_four_pair_build.rst``
 (routed slice's              route          global route)            (flow)                    buffers
 views)
+top run 27, fourth  661c081  sign-off       +4.8           0         -8.8 FF    0       M4.  10.21% hold     ``top_run27.rst``
+round (make                  (FAIL)                                                          buffers
+signoff, clone)
+top run 27, fifth   d4e4eb8  sign-off       +4.3           0         +8.2 FF    0       M4.  10.22% hold     ``top_run27.rst``
+round, hold only             (OPEN)                                                          buffers
 ==================  =======  =============  =============  ========  =========  ======  ===  ==============  ===========================
 
 Hold at placement is before the clock tree and is not judged there. The slice route's figures

@@ -320,3 +320,6 @@ TT with 6 pins over 60 ps, 68 slew or capacitance misses; the slices' clock pins
 were written the second round was running; the third and fourth rounds, the top's views, both
 sign-off runs of ``make signoff`` and the own checks had not run, and the last finished layout
 of the top is still run 26.
+
+``make signoff`` was started again on the same clone after a stop and went on to its end; that
+run, and the top's fifth ECO round that followed it, are in ``top_run27.rst``.

@@ -18,13 +18,14 @@ review findings and the test or run that covers each.
 
 Figures name the run or commit that produced them. The slice signs off: SIGNOFF PASS on its
 layout at commit 6a940a7, the present RTL, and again, with the same figures, on a build of commit
-661c081 on another machine (`runs/slice_four_pair_build.rst`). The top does not
-yet: its layout on that slice is under way (see Open) and has not finished. The last finished
-layout of the top is run 26 (ECO rounds at commits 6d206d0 and 1a1dda7); its figures below and
-its rows in `signoff/pending` are the ones that stand. Run 26 was laid out before the four-pair schedule changed the slice's netlist
-(commit b2d7c2c), before the stream ports were timed against the neighbours' clock (commit
-96674e5) and before the ECO's present arrival targets, before three pairs took the staging of four
-(commit fb1ed47) and before four pairs took the tail shares (commit 6a940a7).
+661c081 on another machine and at commit 0f4ed43 (`runs/slice_four_pair_build.rst`,
+`runs/top_run27.rst`). The top does not. Its layout of record is run 27 (`runs/top_run27.rst`):
+the top laid out by `make signoff` on that slice, with the stream ports timed against the
+neighbours' clock, to its fifth ECO round (commit d4e4eb8). Its sign-off at commit 0f4ed43 ends
+SIGNOFF OPEN: slack, slew, capacitance, IR drop, routing and LVS pass, and the two open items are
+the mutant score and DRC rule M4.W.3 (a `tool:` row). The own checks fail on the clock report at
+SS and FF, on flat timing (hold at stream inputs, slew inside slice 7) and on the top's
+hold-buffer share; each miss is in `signoff/pending` with its figure and in the table below.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,15 +42,16 @@ its rows in `signoff/pending` are the ones that stand. Run 26 was laid out befor
 | hold buffers, SLVT, utilization | under 10%, at most 28% | 6.51%, 17.09%, 56.70% | `checks/cell_shares.tcl`, same build |
 | mutants, all modules / control | 85% / 70% | top 80% / 90% (open: the same six survivors as every run since run 21), slice 86.7% / 95% | `signoff run --only mutants`, each level, at commit b2d7c2c, in the CI trial at fb1ed47 and in `make function-slice` and `make function-top` at 6a940a7 |
 | line and branch coverage | 90% | slice 99.56% / 99.69%, top 99.70% / 99.80%: the one branch not reached is the sequencer's step over an index at which a pair has no chain of a kind (`spu_slice_seq.sv`, stream pointers), which only the rotations of four pairs use, while the sign-off bench runs MULTIPLIERS = 2 | sign-off coverage, CI trial at commit fb1ed47, and `make function-slice` and `make function-top` at 6a940a7 (the same figures) |
-| scan chains, at most 1,000 flops | 13 a slice | slice build at 6a940a7: 51 ring, 824 or 825 core, all 13 shift; run 20: all 106 top chains shift through the port gates | `checks/scan_shift.py` on the slice build at 6a940a7 and on run 20 |
-| top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed, see below); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
-| top global route | no overflow | 0 edges over (14.05% of the resource), spacing rule on 45 trunk nets; after its repair setup +0.005 ps, hold +10.0 ps (estimated, 10 ps margin) | top build at 6a940a7 with commit 7b2f3a8 (`runs/slice_four_pair_build.rst`); run 20 the same (`runs/top_run20.rst`) |
-| top routing, DRC, LVS | clean | run 26: 0 router violations after the fourth ECO round (the third and fourth rounds' routes each went on in a session of their own after DRT-1231); sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,348 markers on 58 SRAM instances; all on the slices' SRAM supply pins: open, `tool:` row, `checks/drc_nested_macros.py` stands in) | sign-off (`build/signoff/spu_top`, clean clone), run 26 (`runs/top_run26.rst`) |
-| top setup / hold | 0 | run 26: sign-off setup passes at SS, TT and FF in both modes (+19.0 ps at SS); hold misses at FF by 3.9 ps on two paths from reduction stations 1 and 5 into the reduction tree (open; SS +1.9, TT +2.4 ps); slew misses at one pin, `u_fill_station_south0/out_data[95]$_DFF_P_/D`, 347.7 ps at SS (open); capacitance and clock-pin slew pass. The third round alone missed hold by 13.0 ps at SS. Run 25 passed slack and slew (setup +16.5, hold +8.3 ps at FF). Sign-off times the slices by their Liberty view | sign-off, run 26 (`build/signoff/spu_top`, `runs/top_run26.rst`); run 25 in `runs/top_run24.rst` |
-| top IR drop | 2% | run 26: VSS 1.83% (12.8 mV): met, with the M9 centre straps (runs 23 to 25 the same; runs 20 and 21: VSS 2.08%); run 14: 1.22% VDD, 1.18% VSS | sign-off ir, run 26 (`runs/top_run26.rst`), runs 25, 23, 21, 20 and 14 |
-| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 26 at SS: top flops 493.2 to 568.6 ps; skew of a slice instance with the top's registers 78.5 to 100.8 ps, over 100 ps for slices 3 and 7 (100.8, 100.3: open; the third round met at 89.7 ps with the top's registers at most 560.1 ps); ring_clk skew 15.6 to 55.0 ps; port registers mean 555.5 ps, none outside the 550 +/- 30 ps then checked. At FF: top skew 120.3 ps (open); port registers mean 388.5 ps, all outside the 478 +/- 30 ps then checked (open). Against the present windows around the neighbours' clock (570 to 600 ps at SS, 390 to 450 ps at FF) both means lie outside (open) | `checks/clock_report.tcl`, flat on run 26 (`build/checks/clock` on the clean clone); run 25 in `runs/top_run24.rst` |
-| flat timing, both modes, SS and FF | 0 | run 26: func SS setup +19.0 ps (run 25: -9.3 ps), hold +1.9 ps; FF hold -3.9 ps in func (open: reduction stations 1 and 5 into the reduction tree), +4.9 ps in shift; every slice port group within its budget; slew inside the slices over the libraries' limits at 4 pins at SS and at FF, worst 462.8 ps behind slice 3's `scan_en` (open; run 25: 469 pins, 1,514.9 ps) | `checks/flat_timing.tcl` on run 26 |
-| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | run 26: 9.60% (798.8 um2 of hold buffers), 18.90%, 82.49%: met (run 25: 9.65%) | `checks/cell_shares.tcl`, run 26 after its fourth ECO round |
+| scan chains, at most 1,000 flops | 13 a slice | slice build at 6a940a7: 51 ring, 824 or 825 core, all 13 shift; run 27: all 106 top chains shift through the port gates | `checks/scan_shift.py` on the slice build at 6a940a7 and on run 27 |
+| top placement and tree | plan's strip, margins, stations, trunk | strip 38 um, fill pads, stations in windows, scan links along the strip and margins, 97 of the 212 port gates the RTL's; trunk with one buffer a branch and a spine along the strip; slice clock pins 273.2 to 278.8 ps and the latest register branch at 553.6 ps in the tree stage's estimate (210.5 to 215.5 ps routed on run 20); setup -3.5 ps, hold +9.7 ps (estimated after the tree) | run 20 (run 19's placement, made by `make` on a clean clone), `runs/top_run20.rst` |
+| top global route | no overflow | run 27: 0 edges over, 1,210,080 um; after its repair setup +0.46 ps, hold +10.0 ps (estimated) with 108 hold buffers | top build at 661c081 (`runs/slice_four_pair_build.rst`) |
+| top routing, DRC, LVS | clean | run 27: 0 router violations after each of the five ECO rounds; sign-off routing and lvs pass; drc fails on rule M4.W.3 only (3,336 markers, all on SRAM supply pins of 57 SRAM instances in the slices: open, `tool:` row, `checks/drc_nested_macros.py` stands in) | sign-off in `make signoff` at 0f4ed43 (`build/signoff/spu_top`), run 27 (`runs/top_run27.rst`) |
+| top setup / hold | 0 | run 27: setup +4.3 / +176.5 / +156.1 ps in func (shift, at its 10 ns period: +4,024.7 / +4,193.7 / +4,173.3 ps) and hold +20.5 / +17.1 / +8.2 ps in both modes at SS / TT / FF; slew, capacitance and clock-pin slew pass. The fourth round's result missed hold by 8.8 ps at FF and 1.9 ps at TT (reduction station 1 into the reduction tree), which the fifth round mended. Sign-off times the slices by their Liberty view | sign-off at 0f4ed43, run 27 |
+| stream ports against the neighbours' clock (600 ps at SS, 420 ps at FF) | setup at SS, hold at SS and FF, func and shift; port registers within 570 to 600 ps at SS, 390 to 450 ps at FF | sign-off: pass in both modes at every corner (worst setup +4.3 ps at SS, `sp_tready` into the stream egress; hold +23.5 ps at SS from `jac_tlast`, +8.2 ps at FF from `jac_tdata[108]`). Flat timing: setup +7.1 ps at SS; hold from `jac_tlast` -6.7 ps in func and -9.4 ps in shift at SS, and from `jac_tdata[108]` +3.7 ps in func and -0.1 ps in shift at FF (open); outputs pass (hold at least +36.9 ps). Port registers: 563.1 to 591.9 ps, mean 579.1 ps at SS, 200 of 1,445 below 570 ps; 382.8 to 411.7 ps, mean 396.5 ps at FF, 197 below 390 ps (open) | sign-off at 0f4ed43; `checks/flat_timing.tcl` and `checks/clock_report.tcl` on run 27 |
+| top IR drop | 2% | run 27: VSS 1.83% (12.8 mV): met, with the M9 centre straps | sign-off ir at 0f4ed43 |
+| insertion, skew across both levels, clk and ring_clk | 600 ps, 100 ps | run 27 at SS: top flops 490.8 to 591.9 ps (skew 101.1 ps, open), slice clock pins 243.8 to 246.9 ps flat, skew of a slice instance with the top's registers 105.6 to 109.4 ps (open), ring_clk skew 62.1 to 84.5 ps. At FF: top flops 309.8 to 443.2 ps, skew 133.5 ps (open) | `checks/clock_report.tcl`, flat on run 27 |
+| flat timing, both modes, SS and FF | 0 | run 27: setup +7.1 ps at SS; hold -6.7 ps (func) and -9.4 ps (shift) at SS and -0.1 ps (shift) at FF, all at stream inputs (open; func FF +2.6 ps); every slice port group within its budget; slew over the libraries' limits at 6 pins inside slice 7 at SS (worst `u_slice7/hold8959/A`, 400.1 ps against 320) and 2 at FF (open) | `checks/flat_timing.tcl` on run 27 |
+| hold buffers, SLVT, utilization (top) | under 10%, at most 28% | run 27: 10.22% (856.0 um2 of hold buffers, open), 18.97%, 82.50% | `checks/cell_shares.tcl` on run 27 |
 
 ## Running
 
@@ -73,15 +75,19 @@ on the top's netlist. Other targets: `make cases` regenerates `tests/cases/`, an
 `make -f flow/flow.mk` holds the flow steps of both levels. `make signoff` rebuilds both levels
 to GDS, redoing a stage only when the content of its inputs has changed (`flow/scripts/stage.py`
 keeps a digest a stage), then runs `signoff run` whole on each level and the own checks in
-`checks/`, and fails if any of them fails. The top's tree, routes and finish rest on the views of
+`checks/`, and fails if any of them fails: its last line names what failed, and make then exits
+with status 2. On run 27 it does, since the top's sign-off is not a pass and three own checks
+miss (see Open). The top's tree, routes and finish rest on the views of
 the routed slice before its ECO rounds, so `make -f flow/flow.mk build-top-layout` may run beside
 `make -f flow/flow.mk build-slice-views` (two detailed routes at once need about 52 GB); the top's
 ECO rounds, its views and its sign-off read the slice's final views. Only SIGNOFF PASS is signed off. `make handoff` writes
 the top's Liberty for each corner, LEF, netlist and func and shift SDC from its final database and
-gathers them with the slice's views and both levels' GDS and SPEF in `build/handoff/`.
+gathers them with the slice's views and both levels' GDS and SPEF in `build/handoff/`; at commit
+0f4ed43 it holds the views of run 27's fifth ECO round.
 
 Where the sign-off command cannot serve the design, the item stays open with a `tool:` row in
-`signoff/pending`, and an own check stands in. One such item is open: at the top, drc reads the
+`signoff/pending`, and an own check stands in. One such item is open, tried again on run 27 with
+the same result: at the top, drc reads the
 metal inside the SRAMs that sit in the slices, which it leaves out at the slice as the kit's black
 boxes, so the slice grid's via pads on the SRAMs' M4 supply pins break rule M4.W.3 there.
 `checks/drc_nested_macros.py` (`make -f checks/checks.mk checks-drc`, after a whole sign-off run of
@@ -135,71 +141,36 @@ followed, each with its report:
 
 ## Open
 
-- The slice is laid out with the present RTL (commit 6a940a7) and signs off: `signoff run
-  signoff/spu_slice.toml --record` on the clean clone ended `SIGNOFF PASS spu_slice: 26 passed`
-  (`runs/slice_four_pair_build.rst`, `runs/signoff.csv`); its hold at FF (+2.7 ps) passes with
-  little room. The own checks on it (clock report at SS and FF, cell shares, clock slew, scan
-  shift, reset X check on its synthesized and final netlists) pass.
-- The top is to be laid out again on that slice with the port timing against the neighbours' clock
-  and the present flow, and signed off. Builds at 6a940a7 and e720a09 reached the top's third ECO
-  round and its detailed route; their machines were replaced and their databases with them. A
-  build of commit 661c081 on a clean clone (the same RTL) has reproduced every earlier figure
-  stage by stage: the slice to its second ECO round and its views, and its sign-off (`SIGNOFF PASS
-  spu_slice: 27 passed`, without `--record`); the top to its detailed route with 0 violations and
-  its finish. `make signoff` was then started on that clone and, when these records were written,
-  had done the top's first ECO round on the slice's final views (its routed result misses setup at
-  SS by 51.0 ps and hold at FF by 5.4 ps, before the later rounds' repairs) and was in the second;
-  the third and fourth rounds, the top's views, the hand-off, the top's sign-off and the own
-  checks had not run (`runs/slice_four_pair_build.rst`). So no finished layout of the top has had
-  its stream ports signed off or checked against the neighbours' 600 ps arrival, `make signoff`
-  has not yet been seen to run to its end, and the top's figures and pending rows remain run 26's.
-- The top does not sign off. Run 26 (`runs/top_run26.rst`), the third and fourth ECO rounds on
-  run 21's result at commits 6d206d0 and 1a1dda7, ends `SIGNOFF FAIL` (`signoff run
-  signoff/spu_top.toml --record`, clean clone): `SIGNOFF FAIL spu_top: 24 passed; failed: slack, electrical; open: mutants, drc`; the record was written by the run (`runs/signoff.csv`). The misses are in
-  `signoff/pending` with their figures:
-  - slack: hold at FF -3.9 ps on two paths from reduction stations 1 and 5 into the reduction
-    tree (setup and every other corner pass);
-  - electrical: slew at `u_fill_station_south0/out_data[95]$_DFF_P_/D`, 347.7 ps at SS (339.8 at
-    TT, 336.5 at FF) against 320;
-  - DRC rule M4.W.3 (a `tool:` row: all markers lie on the slices' SRAM supply pins, which the
-    command leaves out at the slice and reads at the top) and the mutant score (80%, the same six
-    survivors).
-  The third round alone (sign-off of its routed result, same record) missed hold by 13.0 ps at
-  SS on fill station south 0's links into fill pad 0, which the fourth round mended.
-- The slice's Liberty view sets no slew or capacitance limit on its pins, so neither the top's
-  repairs nor sign-off's slew check of the top judge the nets between a slice pin and the top;
-  flat timing, which reads the slices' own cells with the libraries' limits, does. Run 26's third
-  round lays every long net over the 280 ps figure whose way along the margins is longer than
-  150 um with a BUFx4f every 100 um (1,108 repeaters on 456 nets) and moves slice 2's `slice_id`
-  tie cells beside the slice: flat timing then reads 4 pins inside the slices over their limit at
-  SS and at FF (run 25: 469 and 395): slice 3's `scan_en` (462.8 ps; its net has a port, which
-  the round does not lay again) and three fill inputs of slice 7 whose nets read under the figure
-  in the round's estimate. Flat setup at SS is +19.0 ps (run 25: -9.3 ps on slice 3's reset line,
-  now laid with repeaters). Next: the same repeaters on nets with a port, a figure judged per
-  pin at the slices, and a slice view with the libraries' limits on its pins.
-- The own clock report misses at SS on run 26 by up to 0.8 ps again (slices 3 and 7: 100.8 and
-  100.3 ps with the top's registers, whose latest is at 568.6 ps). The third round met it (89.7
-  ps at worst, the top's registers at most 560.1 ps) by taking a cell out of the south and north
-  margins' branches, whose latest registers were 566 ps in its estimate; the fourth round, which
-  changes no branch, left the top's registers 8.5 ps later at the port registers' mean (555.5 ps)
-  and the top's ring registers 31 ps later (480.6 ps against 449.5). Which of its edits or
-  rerouted nets moved them was not read. At FF it fails as before: the top's registers spread
-  over 120.3 ps, and the port registers' mean, 388.5 ps, was outside the 478 +/- 30 ps then
-  checked. The ECO balances the branches at SS; at FF the branches whose delay is mostly cells
-  (the fill pads, in LVT delay cells) keep less of it than those fed by long trunk wires.
-- The stream ports are now timed against the neighbours' clock (600 ps at SS, 420 ps at FF; the
-  interface note, Clock arrival, and the plan, Port timing), and the clock report holds the port
-  registers to 570 to 600 ps at SS and 390 to 450 ps at FF. Run 26's port registers (555.5 and
-  388.5 ps) lie outside both windows. The ECO now balances the port registers' branches to 585 ps
-  and the others to 560 ps, with the slices' clock pins at 275 ps; no layout has been made with
-  these targets yet. The own checks' misses on run 26 are in `signoff/pending` under keys of
-  their own (`checks-clock/...`, `checks-flat/...`).
-- Flat timing on run 26 meets setup and, at SS, hold (+1.9 ps); at FF it misses hold by 3.9 ps
-  (the same two reduction-station paths as sign-off) and fails on slew (above). Every slice port
-  budget is met. In shift, hold is +13.3 ps at SS and +4.9 ps at FF.
-- The third and fourth rounds were run by `make -f flow/flow.mk flow-top-eco3` and
-  `flow-top-eco` (under other variant names while the earlier result was still being read) on
-  the clean clone, from run 21's second round (the variant `eco2`); the stamps of the first two
-  rounds hold older scripts, so a later `make` runs all four rounds again.
-- The tree stage balances by the placement estimate, which put the routed trunk 62 ps late; the
-  ECO corrects it afterwards.
+- The top does not sign off. Run 27's sign-off (`make signoff` at commit 0f4ed43, `build/signoff/spu_top`;
+  `runs/top_run27.rst`) ends `SIGNOFF OPEN spu_top (not signed off): 28 passed; open: mutants,
+  drc`. Open are the
+  mutant score (80%, the same six survivors as every run since run 21) and DRC rule M4.W.3,
+  whose markers all lie on the slices' SRAM supply pins (a `tool:` row; tried again on run 27).
+- The own clock report misses at both corners. At SS the top's registers span 101.1 ps, each
+  slice instance with them 105.6 to 109.4 ps, and 200 of the 1,445 stream port registers lie
+  below 570 ps (mean 579.1 ps). The ECO balances the slices' clock pins to 275 ps as their Liberty
+  view reads them; flat timing reads those pins at 243.8 to 246.9 ps, so the slices' SRAM clock
+  pins (from 482.5 ps) stand about 30 ps earlier against the top's latest registers (591.9 ps)
+  than the ECO intended. At FF the top's registers span 133.5 ps and 197 port registers lie below
+  390 ps (mean 396.5 ps): the ECO balances the branches at SS only, and at FF the branches whose
+  delay is mostly cells (the fill pads) keep less of it than those fed by long trunk wires. Next: balance the slices' pins by the flat arrival, and the branches at FF too.
+- Flat timing misses hold at the stream inputs: -6.7 ps (func) and -9.4 ps (shift) at SS from
+  `jac_tlast`, -0.1 ps at FF in shift from `jac_tdata[108]`, where sign-off reads +23.5 and +8.2
+  ps. The SDC times the stream inputs from a register clock pin at the mean arrival of the
+  registers in the session: sign-off sees the top's registers, flat timing the slices' as well,
+  whose clock arrives earlier. Which of the two readings the chip's timing should follow has not
+  been settled; neither is relaxed.
+- Flat timing reads slew over the libraries' limit at 6 pins inside slice 7 at SS and 2 at FF,
+  the inputs of the slice's own hold buffers (worst 400.1 ps against 320). The slice's Liberty
+  view sets no slew or capacitance limit on its pins, so neither the top's repairs nor sign-off's
+  slew check of the top judge the nets between a slice pin and the top.
+- The top's hold buffers take 10.22% of its cell area, against under 10% (run 26: 9.60%): five
+  ECO rounds each add hold buffers on their routed result, and the third takes out only those
+  with 40 ps or more of slack.
+- Sign-off times the slices by their Liberty views, each written in a session with one corner
+  and without a driving cell; run 27's sign-off reads setup, hold, slew and capacitance within
+  their limits at every corner in both modes.
+- `make signoff` at commit 0f4ed43 was run on the main checkout after the fifth round: every
+  stage up to the fifth round was up to date and the top's views were written again from it; at
+  the time of these records it was in the top's sign-off, with the own checks still to come
+  (`runs/top_run27.rst`). On the clone at commit 1db6543 it ran to its end.
