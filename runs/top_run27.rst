@@ -200,7 +200,10 @@ through the fifth round, wrote the top's views from it (16:02 to 16:06), and ran
     SIGNOFF OPEN spu_top (not signed off): 28 passed; open: mutants, drc; not applicable:
     frozen, antenna, rebuilt, faults
 
-(the slice 16:06 to 16:29, the top 16:29 to 17:13, its drc 2,654 s). The top's figures from its
+(the slice 16:06 to 16:29, the top 16:29 to 17:13, its drc 2,654 s), then the own checks, and
+ended at 18:03 with ``signoff: failed: checks`` (make's status 2). Its own checks gave the figures of
+the section on the fifth round's own checks above, and its nested-macro DRC check passed on its
+drc (3,336 markers on 57 SRAM instances). The top's figures from its
 report: setup +4.3 / +176.5 / +156.1 ps in func and +4,024.7 / +4,193.7 / +4,173.3 ps in shift,
 hold +20.5 / +17.1 / +8.2 ps in both modes, at SS / TT / FF; clock-pin slew 45.6 ps; port skew
 52.6 ps; IR drop 1.83% (12.8 mV, VSS); 0 router violations; 1,139,587 um of wire; 82.50%

@@ -170,7 +170,7 @@ followed, each with its report:
 - Sign-off times the slices by their Liberty views, each written in a session with one corner
   and without a driving cell; run 27's sign-off reads setup, hold, slew and capacitance within
   their limits at every corner in both modes.
-- `make signoff` at commit 0f4ed43 was run on the main checkout after the fifth round: every
-  stage up to the fifth round was up to date and the top's views were written again from it; at
-  the time of these records it was in the top's sign-off, with the own checks still to come
-  (`runs/top_run27.rst`). On the clone at commit 1db6543 it ran to its end.
+- `make signoff` at commit 0f4ed43, run on the main checkout after the fifth round, found every
+  stage up to the fifth round up to date, wrote the top's views from it, ran both sign-offs and
+  every own check, and ended at 18:03 with `signoff: failed: checks` (make's status 2): the three
+  own checks above (`runs/top_run27.rst`).
