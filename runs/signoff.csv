@@ -14,19 +14,19 @@ spu_slice,setup_slack_ns,0.032244
 spu_slice,synth_cells,46945
 spu_slice,timed_endpoints,43108
 spu_slice,wire_length_um,555398
-spu_top,bench_cycles_per_observation,19.78
+spu_top,bench_cycles_per_observation,20.05
 spu_top,bench_multipliers,2
-spu_top,cell_area_um2,8320.6
+spu_top,cell_area_um2,8378.31
 spu_top,core_area_um2,363973
 spu_top,die_area_um2,369525
 spu_top,excepted_endpoints,88
 spu_top,exceptions,10
-spu_top,hold_slack_ns,-0.003859
+spu_top,hold_slack_ns,0.008217
 spu_top,max_delays_ns,11.0667
-spu_top,observation_multiplier_cycles,39.56
+spu_top,observation_multiplier_cycles,40.1
 spu_top,period_ns,1.06667
-spu_top,power_mw,639.481
-spu_top,setup_slack_ns,0.01896
+spu_top,power_mw,641.575
+spu_top,setup_slack_ns,0.00429
 spu_top,synth_cells,38143
 spu_top,timed_endpoints,32726
-spu_top,wire_length_um,1.14193e+06
+spu_top,wire_length_um,1.13959e+06

@@ -217,4 +217,6 @@ the same six survivors.
 A run of ``signoff run signoff/spu_top.toml --record`` beside it (from 15:41, ``-j 6``) was
 stopped by the kernel's out-of-memory killer at 16:46, in its drc, while both top sign-offs and
 the own checks ran; its items up to the mutants had passed or been open as above. It was
-started again at 17:18.
+started again at 17:18 (``-j 10``) and ended at 18:09 with ``SIGNOFF OPEN spu_top (not signed
+off): 27 passed; open: mutants, drc`` and the figures of the run above, which it wrote to
+``runs/signoff.csv``.

@@ -21,8 +21,8 @@ layout at commit 6a940a7, the present RTL, and again, with the same figures, on 
 661c081 on another machine and at commit 0f4ed43 (`runs/slice_four_pair_build.rst`,
 `runs/top_run27.rst`). The top does not. Its layout of record is run 27 (`runs/top_run27.rst`):
 the top laid out by `make signoff` on that slice, with the stream ports timed against the
-neighbours' clock, to its fifth ECO round (commit d4e4eb8). Its sign-off at commit 0f4ed43 ends
-SIGNOFF OPEN: slack, slew, capacitance, IR drop, routing and LVS pass, and the two open items are
+neighbours' clock, to its fifth ECO round (commit d4e4eb8). Its sign-off at commit 0f4ed43 (in `make signoff`, and with `--record`,
+which wrote `runs/signoff.csv`) ends SIGNOFF OPEN: slack, slew, capacitance, IR drop, routing and LVS pass, and the two open items are
 the mutant score and DRC rule M4.W.3 (a `tool:` row). The own checks fail on the clock report at
 SS and FF, on flat timing (hold at stream inputs, slew inside slice 7) and on the top's
 hold-buffer share; each miss is in `signoff/pending` with its figure and in the table below.
